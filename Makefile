@@ -1,0 +1,42 @@
+# Amberjack-PCN build and checks. Every result under build/ is rebuilt from the committed files.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+export TMPDIR := /tmp
+
+.PHONY: all model cases bench mutants coverage ci ci-function early signoff clean
+
+all: ci
+
+# MODEL AND TEST INPUTS
+model:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+cases:
+	$(PYTHON) model/gen_cases.py --check
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run signoff/pcn_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/pcn_top.bench
+
+mutants:
+	$(SIGNOFF) run signoff/pcn_top.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/pcn_top.mutants
+
+coverage:
+	$(SIGNOFF) run signoff/pcn_top.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/pcn_top.coverage
+
+ci-function:
+	$(SIGNOFF) run signoff/pcn_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/pcn_top.function
+
+# FLOW
+-include flow/tile.mk
+-include flow/top.mk
+
+# CONTINUOUS INTEGRATION
+ci: model cases ci-function
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,167 @@
+Amberjack-PCN design review
+===========================
+
+The plan was reviewed in three independent passes over the requirements and the plan,
+each looking for one class of fault (ordinary operation, limits and mode changes,
+budgets), and DR-16 to DR-20 come from a second read of the plan. Every fix is in the
+Amberjack-PCN plan or interface. Bench runs are ``+test=NAME`` runs of the top-level
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 36 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - serious
+     - An update during a capture loaded the stage-one and stage-two selects on the same
+       edge, and one lane word was built under neither selection. Tiles with different
+       delays also switched on different output words.
+     - Stage two loads one cycle after stage one. The engine raises each tile's update
+       ``D - d_t`` cycles from a common start, and all updated tiles change on one word.
+     - ``update_align``
+   * - DR-02
+     - serious
+     - In scan shift the ``prb_pwr_req`` flop followed the chain data and could drop the
+       rail. ``scan_mode`` also released isolation with the rail possibly down, letting
+       floating tile outputs into the top chains.
+     - A gate after the flop holds the request high in ``scan_mode``, and isolation
+       follows the inverse of the raw ack. The rail must be up with the ack high before
+       ``scan_mode``.
+     - scan shift simulation, once the top chains are stitched
+   * - DR-03
+     - serious
+     - BIST with no tile enabled found the delay-line clocks gated off. BIST while armed
+       overwrote samples with ``trace_valid`` high, and capture writes broke BIST.
+     - The delay-line clock gate opens for capture or BIST. A BIST start while armed and
+       an arm during BIST end with ERROR and their refused bits.
+     - ``bist``, ``bist_stuck``
+   * - DR-04
+     - serious
+     - One tile mask served both for loading and for capture. Reloading tile 3 during a
+       capture of all tiles either stopped the others or loaded all of them.
+     - A capture-enable mask sampled at arm, and a target mask carried with each
+       configuration word.
+     - ``config``
+   * - DR-05
+     - serious
+     - A trace reset during a load left the fabric request toggle set, so the last word
+       was shifted again and later selects were 32 bits off. A fabric reset made the
+       engine shift zeros. A second word during a trace reset stalled the bus for the
+       whole reset.
+     - Both ends of each handshake are reset by either reset. Trace-side writes get
+       ERROR while the trace-reset flag is set.
+     - ``reset_trace``, ``reset_fabric``, ``reset_random``
+   * - DR-06
+     - serious
+     - After a fabric reset alone the ack was still high, and a new request released
+       isolation just before the rail fell. ON did not watch the ack, and up to three
+       words left with ``trace_valid`` high after isolation rose.
+     - The request rises from OFF only with the ack low. A low ack restarts the settle
+       count, and an ack fall in ON is an error with isolation, tile reset and disarm.
+       ``trace_valid`` is cleared as in DR-16.
+     - ``power_faults``, ``reset_fabric``
+   * - DR-07
+     - serious
+     - Flops with asynchronous resets have no ASAP7 scan flop, and a scanned reset
+       synchronizer stage would reset its domain during shift.
+     - Synchronous resets, with the listed exceptions kept off the chains. In
+       ``scan_mode`` each synchronizer's output is replaced by its reset port.
+     - floorplan check script (non-scan flop list), then scan shift simulation once the
+       top chains are stitched
+   * - DR-08
+     - serious
+     - A mask or delay written just after the arm changed while the trace side sampled
+       it, and tiles were misaligned with ``trace_valid`` high.
+     - Holding registers loaded at arm and static while armed. Later writes take effect
+       at the next arm.
+     - ``delays``
+   * - DR-09
+     - serious
+     - A 28 um macro did not fit in half of a 50 um spine, and a north and south pair
+       needs 56 um.
+     - Spine 100 um over two bump rows, die about 410 x 312 um.
+     - top trial placement, floorplan check script
+   * - DR-10
+     - serious
+     - A 50 um spine had four VDD bumps for about 50 mW at 1.25 times peak, 32 mW of it
+       in the macros, which gave about 4% drop.
+     - Two bump rows over the spine (eight VDD bumps), each macro beside a VDD bump, VDD
+       held to 2.0% at peak.
+     - IR analysis at the floorplan, then signoff ir
+   * - DR-11
+     - serious
+     - A split of 1.6% top and 0.8% tile left the top short, since bumps to tile pins
+       come to about 2.1% at peak while a tile drops 0.2% to 0.4%.
+     - 2.0% top and 0.4% tile. Fine M6 bands between the tile straps, and each bump
+       feeding the mesh over its pad width.
+     - IR analysis at both levels, then signoff ir
+   * - DR-12
+     - minor
+     - A lane over three tiles ran 370 um of M6 without a repeater, about 490 ps of slew
+       against 320 ps.
+     - Lanes run in the spine with a repeater at least every 95 um, and over a tile only
+       between spine or channel repeaters.
+     - top trial placement for the repeaters. Slew is checked after routing at sign-off.
+   * - DR-13
+     - minor
+     - The stage budget of 800 ps left out the scan flop clock-to-output and setup
+       (140 ps) and clock OCV (30 ps).
+     - 750 ps of logic and wire a stage.
+     - tile and top trial placement timing at SS
+   * - DR-14
+     - minor
+     - Power-down asserted isolation before the tile reset. Clamp outputs then switched
+       under the write registers while the tiles ran.
+     - Tile reset first, with the lane registers at 0, then isolation.
+     - ``power``
+   * - DR-15
+     - minor
+     - Read-data registers of disabled tiles loaded X from unwritten macro words, making
+       ``scan_out`` unknown in the clamp simulation.
+     - Read-data and output registers are held at 0 for tiles that are not
+       capture-enabled or are isolated.
+     - four-state clamp simulation of the top netlist
+   * - DR-16
+     - serious
+     - ``trace_valid`` was gated after its register by the fabric-domain isolation
+       enable. It could fall at any point in a trace cycle, and receiving flops could
+       disagree.
+     - No gate. The isolation enable is synchronized into the trace domain and clears
+       the ``trace_valid`` register. A clamped word needs more edges to reach the lanes
+       than the synchronizer does.
+     - ``power_faults``, ``power``
+   * - DR-17
+     - serious
+     - An arm was accepted with the tiles off, and after power-up ``trace_valid`` rose on
+       zeros and unloaded selections.
+     - ``ARM`` is accepted only in ON with no power-down pending, and otherwise ends with
+       ERROR and ``arm_refused``. The arm register is held clear in every other state.
+     - ``power``
+   * - DR-18
+     - serious
+     - The first AHB transfer after a fabric reset was lost, because the slave flops
+       stayed in reset for two more cycles while ``ahb_hready`` was high.
+     - The address and response flops reset from ``fabric_rst_n`` directly. The
+       captured transfer is held in wait states until the internal reset ends.
+     - ``ahb``, ``reset_fabric``
+   * - DR-19
+     - serious
+     - The trace-reset flag entered the AHB response logic asynchronously. A write could
+       end OKAY and never be sent, or see an illegal one-cycle ERROR.
+     - Two more fabric flops on the flag. Each trace-side write waits for the trace
+       side's acknowledge, or ends with ERROR when the synchronized flag rises.
+       Acknowledge toggles pass one more stage than the flag.
+     - ``reset_trace``, ``reset_random``
+   * - DR-20
+     - serious
+     - A repeated BIST could report the previous run's pass before the new run had
+       started.
+     - An accepted start clears done and fail and sets a running flag in the fabric
+       domain in the same cycle. The arm check uses that flag, and done sets only when
+       the new result has crossed.
+     - ``bist``

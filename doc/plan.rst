@@ -1,0 +1,680 @@
+Amberjack-PCN plan
+==================
+
+Amberjack-PCN is the probe concentration network of the debug fabric in our prototyping
+FPGA. The die carries four of them, one for each fabric quadrant. Each network takes the
+8,192 probe nets of its quadrant and places a runtime-selected 512 of them on a
+valid-qualified lane bus to the trace buffer, one 512-bit word per cycle of a 1.0 GHz
+trace clock. It is built in ASAP7 as eight hardened concentrator tiles (``pcn_tile``) on
+the switched rail VDD_PRB and an always-on top (``pcn_top``) on VDD.
+
+The system power controller removes VDD_PRB whenever no capture is armed, because the
+tiles draw most of the power at full toggle. The top therefore holds the logic that must
+survive a power-down. This is the AHB-Lite slave, the registers, the power control, the
+isolation clamps and the eight delay lines that align the tiles.
+
+What is seen at the ports and in the registers is specified in the Amberjack-PCN
+interface and is not repeated here.
+
+Tile
+----
+
+A tile registers 1,024 probe nets and selects 64 lanes from them in two registered mux
+stages. It runs on ``trace_clk`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``pcn_probe_reg``
+     - 1,024 input registers along the outer edge
+   * - ``pcn_stage1``
+     - 16 groups of 64 nets, each with K 64:1 trees and a register on each of the 16K
+       outputs. A group spans 1/16 of the tile width and sits under its probe pins.
+   * - ``pcn_stage2``
+     - West and east halves. Each half selects 32 lanes from the 8K outputs of its eight
+       groups through 8K:1 trees, with a register on each lane that drives the ``lane``
+       port.
+   * - ``pcn_select_chain``
+     - Configuration chain (shift stage) and the active selects loaded from it. The
+       stage-two actives load one cycle after the stage-one actives. Both stages are
+       clock gated and lose their contents at power-down.
+   * - ``pcn_clock_gate``
+     - Wrapper for the kit ICG cell
+
+Choice of K
+~~~~~~~~~~~
+
+K is the number of stage-one outputs for each group of 64 nets (``pcn_pkg::K``). It sets
+the size of the stage-one trees and registers, the width of the stage-two trees and the
+length of the select chain. It does not change the lane count or the throughput. It does
+limit the selection, because at most K nets of any one group can be on lanes at the same
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - Stage-one outputs
+     - Stage-two select width
+     - Chain bits
+     - Chain words
+   * - 6
+     - 96
+     - 6
+     - 960
+     - 30
+   * - 7
+     - 112
+     - 6
+     - 1,056
+     - 33
+   * - 8
+     - 128
+     - 6
+     - 1,152
+     - 36
+   * - 9
+     - 144
+     - 7
+     - 1,312
+     - 41
+   * - 10
+     - 160
+     - 7
+     - 1,408
+     - 44
+
+The first synthesis is at K = 8. The tile trial placement at 52% gives the placed cell
+count, and we take the slope per step of K from a second synthesis at a neighbouring K.
+K is then set, from 6 to 10, to the value whose placed count comes nearest 26,000 a tile,
+which puts the design at about 219,000 cells in all. If K is not 8, the K = 8 figures in
+the Amberjack-PCN interface are updated in the same change.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``pcn_ahb_slave``
+     - fabric
+     - AHB-Lite decode, wait states and ERROR responses. Its address and response flops
+       take ``fabric_rst_n`` directly as their reset.
+   * - ``pcn_regs``
+     - fabric
+     - Control and status registers, the arm register and the holding registers loaded
+       at arm, the BIST running flag, interrupts
+   * - ``pcn_pwr_ctrl``
+     - fabric
+     - Power-state machine, VDD_PRB handshake, isolation enable, tile reset
+   * - ``pcn_cfg_engine``
+     - trace
+     - Takes configuration words and updates through the handshake, shifts each word into
+       its target tiles, raises ``cfg_update`` to each updated tile at ``D - d_t`` cycles
+       from a common start, captures ``cfg_out`` of the read-back tile
+   * - ``pcn_iso_clamp``
+     - none
+     - Kit AND gates on VDD at each tile output (``lane``, ``cfg_out``, ``scan_out``),
+       output 0 while isolation is asserted
+   * - ``pcn_delay_line`` (x8)
+     - trace
+     - Write register, write and read pointers, bypass register, ``pcn_delay_ram``,
+       read-data register, lane enable. Its clock gate is open while the tile is
+       capture-enabled or BIST runs.
+   * - ``pcn_delay_ram``
+     - trace
+     - Wrapper of ``fakeregfile_64x64``, with both clock ports on ``trace_clk``
+   * - ``pcn_mbist``
+     - trace
+     - March C- on all eight macros in parallel, with a comparator beside each macro
+   * - ``pcn_lane_out``
+     - trace
+     - 512 output registers and the ``trace_valid`` register, both cleared by the
+       synchronized isolation enable
+   * - ``pcn_sync``, ``pcn_reset_sync``, ``pcn_clock_gate``
+     - as used
+     - Wrappers for data synchronizers, reset synchronizers and ICG cells
+
+The read-data and output registers of a tile that is not capture-enabled, or is isolated,
+are held at 0. No lane, register or scan output then depends on a macro word that was not
+written since the capture was armed.
+
+Clocking
+--------
+
+The design has two clocks with no phase relation: ``trace_clk`` at 1.0 GHz for the tiles,
+delay lines and lanes, and ``fabric_clk`` at 250 MHz for the AHB slave, registers and
+power control. Both enter on the west edge. The ``trace_clk`` tree runs east along the
+spine and serves the top registers and the eight tile clock pins, which sit at the middle
+of each tile's inner edge. The top balances each tile clock pin with the insertion delay
+from the tile's Liberty model, so that the lane paths into the write registers see little
+skew. The ``fabric_clk`` tree stays in the west end of the spine.
+
+The macro has separate write and read clocks. Both take ``trace_clk``, and the delay line
+has no crossing. The crossings of the design are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+     - Why it is safe
+   * - Configuration word with its target mask, update command, BIST start
+     - fabric
+     - trace
+     - Toggle handshake. The data and mask stay in fabric registers until the
+       acknowledge returns.
+     - The data is static whenever the trace side can sample it. Both ends of the
+       handshake are reset by either reset and released each in its own domain, and
+       the toggles restart equal.
+   * - Handshake acknowledge
+     - trace
+     - fabric
+     - Toggle through ``pcn_sync``, one stage longer than the path of the trace-reset
+       flag
+     - A trace reset reaches the response logic before any acknowledge that the reset
+       itself caused. A write therefore ends with ERROR rather than OKAY on a word that
+       was not sent.
+   * - Arm, with the capture-enable mask and the eight delays
+     - fabric
+     - trace
+     - Arm level through ``pcn_sync``, and the armed state of the trace side back
+       through ``pcn_sync`` to end the write. The mask and delays are copied into
+       holding registers by the arm write.
+     - The holding registers are static while armed and are sampled only after the
+       synchronized arm.
+   * - Trace-reset flag
+     - ``trace_rst_n``
+     - fabric
+     - Asserted asynchronously, released through ``pcn_reset_sync``, then two more
+       ``fabric_clk`` flops
+     - The response logic sees a settled flag. Each trace-side write waits for its
+       acknowledge, or ends with ERROR when the settled flag rises.
+   * - Copy of the fabric reset
+     - ``fabric_rst_n``
+     - trace
+     - ``pcn_reset_sync``
+     - Asynchronous assertion, synchronous release
+   * - Tile reset
+     - fabric
+     - trace
+     - ``pcn_sync``, combined with the trace reset and registered again in the tile. The
+       trace-side view returns through ``pcn_sync``.
+     - The power-state machine does not move on until it has seen the trace side follow.
+   * - Isolation enable to the clamps
+     - fabric
+     - none
+     - Kit AND gates
+     - It changes only while the tile lane registers are held at 0 by the tile reset,
+       except on an ack error (next row).
+   * - Isolation enable to the lanes
+     - fabric
+     - trace
+     - ``pcn_sync``, clearing ``trace_valid`` and the output registers
+     - A word clamped at the write registers, possibly metastable, needs more
+       ``trace_clk`` edges to reach the output registers than the synchronizer needs to
+       clear them.
+   * - BIST done, fail and fail mask
+     - trace
+     - fabric
+     - Result held in trace registers, done through ``pcn_sync``, fail and mask taken
+       when done is seen
+     - The result is static before done is sent. An accepted start clears done and fail
+       and sets the fabric running flag in one cycle. An old result cannot be reported
+       as new.
+   * - Status bits (``cfg_busy``, ``bist_running`` as seen by the trace side,
+       ``valid``)
+     - trace
+     - fabric
+     - ``pcn_sync`` on each bit
+     - Independent single bits, read as status only
+   * - Read-back word
+     - trace
+     - fabric
+     - Held data
+     - A read of ``CFG_READBACK`` waits until all accepted words have completed. The
+       word is static when it is read.
+   * - ``prb_pwr_ack``
+     - outside
+     - fabric
+     - ``pcn_sync``
+     - A level. A low ack restarts the settle count.
+
+Resets
+------
+
+Each reset enters its domain through ``pcn_reset_sync``, which asserts asynchronously and
+releases on the destination clock. The trace domain also receives a synchronized copy of
+``fabric_rst_n``, and the fabric domain receives the trace-reset flag. What a reset of
+one domain alone does, and the minimum length of each reset, are given in the
+Amberjack-PCN interface, section Clocks and resets.
+
+All other flops in both levels have a synchronous reset from the reset synchronizer of
+their domain, or no reset. Each then maps to a scan flop, since ASAP7 has no scan flop
+with an asynchronous reset. The exceptions are these:
+
+- The flops of each reset synchronizer, the trace-reset flag included.
+- The isolation enable and ``prb_pwr_req``, which are reset asynchronously by
+  ``fabric_rst_n`` so that isolation is asserted and the request falls at once.
+- The address and response flops of ``pcn_ahb_slave``, which take ``fabric_rst_n``
+  directly as a synchronous reset. They remain scan flops. Because the port is released
+  on a ``fabric_clk`` edge, these flops leave reset on that edge and capture a transfer
+  in the first cycle after it. The transfer is held in wait states until the internal
+  fabric reset has ended.
+
+The tile reset is the trace reset combined with the tile reset of the power-state
+machine. The tile registers it once at its boundary.
+
+In ``scan_mode`` each reset synchronizer's output is replaced by its reset port, so that
+the resets are controlled from the ports during test.
+
+Latency
+-------
+
+The pipeline from probe pin to ``trace_lane`` is tabulated in the Amberjack-PCN
+interface, section Latency and delay lines. Its fixed part is 7 cycles plus the
+programmed delay, against the specification's limit of 10 cycles. The three spare cycles
+can only be spent on a stage added to all tiles alike (for example a split of the
+stage-one trees). A stage added to the far tiles alone would give them a different fixed
+latency from the others. The longest wire stage (under Timing budget) fits in one cycle
+and needs no spare cycle.
+
+Floorplan
+---------
+
+The die has three horizontal bands that follow the bump map: the north tile row, the
+spine and the south tile row. Tiles 0 to 3 form the north row from west to east and tiles
+4 to 7 the south row. North tiles are placed R0 and south tiles MX. The probe pins then
+face the outer edge and the lane pins face the spine.
+
+Sizes
+~~~~~
+
+We derive the outline from the tile area, the bump pitch and the macro height. The
+figures are estimates until the trial placement runs replace them (see Estimates).
+
+- Tile cells. At K = 8 a tile has about 3,520 flops (1,024 probe, 128 stage-one, 64 lane
+  and 2,304 select), all scan flops (SDFHx1, 0.365 um²). We take 0.14 um² for the
+  average of the other 22,480 cells, mostly AO/OA gates of the trees and buffers. That
+  gives 3,520 x 0.365 + 22,480 x 0.14 = 1,280 + 3,150 = 4,430 um² of cells.
+- Tile area. At the specification's starting utilization of 52%, 4,430 / 0.52 is about
+  8,500 um².
+- Tile height. Bumps are on a 50 um grid. A tile row under two whole bump rows gets a
+  full set of VDD_PRB and VSS bumps, and the tile is made 100 um tall.
+- Tile width. 8,500 / 100 = 85 um.
+- Channels. Tiles are 10 um apart, below the specification's limit of 12 um. The
+  channels hold the repeaters of lane runs that cross a tile, and their VDD rows.
+- Spine. Two 28 um macros, one for a north and one for a south tile, stack to 56 um,
+  which is more than one bump pitch. The spine is therefore 100 um tall, which also puts
+  two bump rows of VDD and VSS over it (see Power).
+- End columns. 20 um at the west and east ends hold the edge buffers, the escape routing
+  from the spine to ports spread along the edge, and the VDD straps that reach them.
+- Width. 20 + 4 x 85 + 3 x 10 + 20 = 410 um.
+- Height. 6 + 100 + 100 + 100 + 6 = 312 um, where the two 6 um bands are the probe
+  buffer strips.
+
+The outline is fixed at RTL freeze from the tile trial placement at 52% and the needs of
+the top.
+
+Spine
+~~~~~
+
+The clamps, write register, bypass register, macro and read-data register of each tile
+sit in the spine directly under its lane pins, for the north tiles in the upper half and
+for the south tiles in the lower half. The lane, configuration and clock pins occupy the
+middle of the inner edge of each tile. The control units (``pcn_ahb_slave``,
+``pcn_regs``, ``pcn_pwr_ctrl``) and the clock entry sit at the west end.
+``pcn_lane_out`` sits at the east end, and the 513 output pins are spread along the east
+edge.
+
+The spine holds about 6,900 cells and the eight macros, some 3,000 um² in 41,000 um².
+This low density leaves room for the lane repeaters and for hold buffers.
+
+Macros
+~~~~~~
+
+The macro is 8.36 x 28 um, with all signal pins on M4 along its left edge and its supply
+pins as M4 rails across its width. Each macro is placed under the lane pins of its tile,
+beside the VDD bump of its half of the spine. It is placed only R0 or MY, which keeps the
+pins on a vertical edge, and its pin edge faces the write and read registers of its delay
+line.
+
+The bump map puts the VDD bumps of the upper spine row in the west bump column of each
+tile and those of the lower row in the east column (Amberjack-PCN integration notes,
+section Bump assignment). A north macro therefore sits just west of the lane pins of its
+tile and is placed MY, with its pins facing east. A south macro sits just east of them
+and is placed R0, with its pins facing west. A 1 um halo around each macro keeps standard
+cells off its edges. The write, read and hold-buffer cells are placed in the area beside
+the pin edge.
+
+Probe buffer strips
+~~~~~~~~~~~~~~~~~~~
+
+A strip along the north edge and one along the south edge hold one buffer for each probe
+port, between the die edge and the tiles. The buffers drive only tile inputs and lie
+under the VDD_PRB bumps. They are therefore placed in the switched domain on VDD_PRB and
+need no clamps. One tile width needs 1,024 x 0.27 um / 85 um = 3.3 rows of BUFx2. A 6 um
+strip has 22 rows. It is then about 15% filled, and each buffer can sit in line with its
+pin.
+
+Pin density
+~~~~~~~~~~~
+
+A tile has 1,024 probe pins on its 85 um outer edge, about 12 pins per um. They go on the
+vertical layers M3 and M5, since the edge is horizontal. Even indices use one M3 track in
+four and odd indices one M5 track in three, both at a 0.144 um pitch. Each layer then
+spans 512 x 0.144 = 73.7 um, which leaves about 5.6 um clear at each corner. The pins are
+in index order from west to east in the R0 view. The probe ports of the top use the same
+layers and lie in line with the tile pins they feed.
+
+The 64 lane pins and the configuration, clock, reset and scan pins are on M5 in the
+middle of the inner edge, at a relaxed pitch.
+
+Lane routing
+~~~~~~~~~~~~
+
+The lanes of the far tiles run east in the spine on M4 and M6. The 512 lanes need less
+than a third of the 1,560 M6 tracks in the spine. Because no top cell can sit over a
+tile, a lane gets a repeater at least every 95 um, which is the tile pitch of 85 um plus
+a 10 um channel. The lanes of tiles 0 and 4 need three repeaters each (four segments),
+and the whole design about 800.
+
+Each tile leaves a third of its M6 tracks free for the top. In each group of 48 M6 tracks
+(3.072 um), 16 adjacent tracks form a band that the tile leaves empty and its abstract
+shows open. The VDD_PRB and VSS straps of the tile run between the bands. The top's
+router may use a band for a run no longer than one tile between spine or channel
+repeaters. The channel repeaters are fed by VDD rows that come up from the spine.
+
+Timing budget
+-------------
+
+Setup and hold are signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF,
+with 8 ps of hold uncertainty. A ``trace_clk`` stage is budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 1,000
+   * - Setup uncertainty
+     - 30
+   * - OCV on the non-common clock paths (estimate)
+     - 30
+   * - Scan flop clock-to-output and setup (estimate)
+     - 140
+   * - Left for logic and wire
+     - 800
+   * - Logic and wire budgeted per stage
+     - 750
+
+The 50 ps between the last two rows is kept for the 5% derate of the data path itself,
+since 750 x 1.05 is about 790 ps. The fabric clock has 3% of its 4 ns period (120 ps) as
+setup uncertainty and is not critical.
+
+The longest wire stage runs from the read-data register of tile 0 to its output register
+at the east end of the spine. The delay line of tile 0 lies near x = 40 um and the output
+registers near x = 390 um. The run is about 350 um along the spine plus up to 30 um
+across it, about 380 um in all. With a repeater every 95 um that is four segments of
+about 80 ps, 320 ps in all (estimate), which leaves 430 ps of the stage for the lane
+enable.
+
+SLVT cells are limited to 25% of the cells at each level, as the specification requires.
+The flow starts on RVT, and repair may use LVT and SLVT within that limit.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top port budgets are the specification's. The tile budgets follow from them and from
+what the top spends between its ports and the tile pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Level
+     - Budget
+     - Derivation
+   * - ``probe``
+     - top
+     - 450 ps input delay
+     - specification
+   * - ``trace_lane``, ``trace_valid``
+     - top
+     - 400 ps output delay
+     - specification
+   * - AHB inputs and outputs
+     - top
+     - 2.0 ns input and output delay
+     - specification, at 250 MHz
+   * - ``probe``
+     - tile
+     - 550 ps input delay
+     - 450 ps outside the die plus about 100 ps for the port buffer and the 6 um from
+       the die edge to the tile pin. Inside the tile 1,000 - 550 - 30 - 30 - 70 = 320 ps
+       remain for the route to the input register.
+   * - ``lane``, ``cfg_out``
+     - tile
+     - 450 ps output delay
+     - The top needs about 250 ps for the clamp, the wire to the write register below the
+       pins, setup, uncertainty and OCV, and keeps the rest as margin. The tile has
+       1,000 - 30 - 450 = 520 ps for clock-to-output and the route to its pin.
+   * - ``cfg_shift``, ``cfg_in``, ``cfg_update``, ``trace_rst_n``
+     - tile
+     - 500 ps input delay
+     - The engine's register (70 ps) and up to 380 um of repeated wire (320 ps) make
+       390 ps, and the engine can sit anywhere in the spine. The tile keeps
+       1,000 - 500 - 30 - 30 - 70 = 370 ps to fan these out to its clock gates and
+       chain.
+
+The tile budgets assume the clock balancing described under Clocking. Flat timing across
+both levels checks them.
+
+Power
+-----
+
+The power intent is written in UPF. ``PD_TOP`` (VDD, VSS) is the default domain.
+``PD_PRB`` (VDD_PRB, VSS) holds ``u_tile_0`` to ``u_tile_7`` and the probe buffer strips.
+The isolation of ``PD_PRB`` outputs is the clamp logic ``pcn_iso_clamp``, built from kit
+AND gates in ``PD_TOP`` and enabled by ``pcn_pwr_ctrl``. The UPF names these clamps as
+the isolation with a clamp value of 0, so that no tool inserts further isolation cells.
+Both rails have one voltage, and no level shifters are needed. Nothing is retained across
+a power-down.
+
+Grids
+~~~~~
+
+- Tile: M1 and M2 rails, M5 straps, and M6 straps between the reserved bands. The power
+  pins are on M6, outside the bands.
+- Top: an M8 and M9 mesh with a strap under each bump, which feeds the mesh over its full
+  pad width. Over the tile rows the mesh carries VDD_PRB and VSS, and over the spine VDD
+  and VSS. M7 straps connect the mesh to the M6 pins of the tiles and to the rails of the
+  probe buffer strips. M5 straps over each macro reach its M4 supply rails. VDD reaches
+  the end columns through M8 and M9 straps from the spine, and the channels through M7
+  straps from the spine.
+
+The signal layers are M1 to M6 in the tile and M1 to M7 at the top. M8 and M9 carry power
+only.
+
+IR budget
+~~~~~~~~~
+
+The specification's limit is 3% static drop on each of VDD and VDD_PRB at 1.25 times peak
+load. Drop scales with load, and this is 3 / 1.25 = 2.4% at peak. The drops of the two
+levels add, and the limit is divided between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Level
+     - At peak load
+     - At 1.25 times peak
+   * - VDD_PRB
+     - top, bumps to tile pins
+     - 2.0%
+     - 2.5%
+   * - VDD_PRB
+     - tile
+     - 0.4%
+     - 0.5%
+   * - VDD
+     - top
+     - 2.0%
+     - 2.5%
+
+VDD has no lower level, and we hold it to the top's share all the same. VSS carries the
+same currents and is held to the same limits. The tile's share can be small because its
+M6 straps alternate with the reserved bands at a 3 um period.
+
+Peak load is all probe nets toggling each cycle with all 512 lanes selected and all tiles
+capture-enabled. The workload run of the testbench gives the activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Load at 1.25 times peak (estimate)
+     - Bumps
+     - Each bump
+   * - VDD_PRB
+     - 8 tiles at about 16 mW, 128 mW (the probe buffer strips add about 2 mW)
+     - 16
+     - 8 mW, about 11 mA at 0.7 V
+   * - VDD
+     - 32 mW for the macros at 4 mW each, plus about 18 mW of logic, clock tree and
+       repeaters, 50 mW
+     - 8
+     - 6.3 mW, about 9 mA at 0.7 V
+
+The macro abstract carries no power, and each macro is counted at the specification's
+4 mW. The drop is first analysed at the floorplan with the bumps as sources, before
+routing.
+
+Test
+----
+
+Scan
+~~~~
+
+The design is fully scanned, and scan shift runs at 100 MHz on both clock ports. All
+flops are on chains except these:
+
+- the first stage of each data synchronizer
+- the flops of each reset synchronizer, the trace-reset flag included
+- the isolation enable and ``prb_pwr_req``, which have asynchronous resets
+
+The scan check lists each of these with its reason. Chains do not mix clocks.
+
+Each tile has four chains of about 880 flops at K = 8 (estimate), declared as ``scan_in``
+and ``scan_out`` in the RTL so that the LEF and the RTL agree. The top has 32 chains on
+``trace_clk``. Top chain ``4*t + c`` carries chain ``c`` of tile ``t`` through its clamp,
+together with a share of the ``trace_clk`` flops of the top.
+
+The ``fabric_clk`` flops of the top (AHB slave, registers, power control and the fabric
+ends of the handshakes) cannot join those 32 chains without mixing clocks, so they form
+chain 32 of their own, with its own ``scan_in[32]`` and ``scan_out[32]``.
+
+``scan_mode`` holds ``prb_pwr_req`` high through a gate after its flop, makes the
+isolation enable follow the inverse of the raw ``prb_pwr_ack``, and takes the resets from
+the reset ports. The preconditions for entering it are in the Amberjack-PCN integration
+notes, section Scan mode.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates (``pcn_clock_gate``) cover the select chain and the active selects of each
+tile, the delay line of any tile that is neither capture-enabled nor under BIST, and the
+BIST logic. Each takes ``scan_en`` as its test enable.
+
+Memory BIST
+~~~~~~~~~~~
+
+``pcn_mbist`` runs March C- on all eight macros in parallel at ``trace_clk``. It is
+started from the AHB registers, and its result appears in the registers and on
+``stat_bist_done`` and ``stat_bist_fail``. The algorithm and the rules for starting it are
+in the Amberjack-PCN interface, section Memory BIST. BIST runs in any power state, since
+the macros are on VDD.
+
+Estimates
+---------
+
+No trial run has been made yet. Each figure below is an estimate until the named run is
+recorded in ``runs/``. Figures that rest on the macro model stay estimates after that,
+because the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with
+no power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Replaced by
+   * - Placed cells a tile at K = 8
+     - 26,000
+     - tile trial placement
+   * - Tile size at 52%
+     - 85 x 100 um
+     - tile trial placement
+   * - Top cells
+     - about 15,100 (below)
+     - top trial placement
+   * - Die size
+     - 410 x 312 um
+     - top trial placement, then fixed at RTL freeze
+   * - Scan flop clock-to-output and setup
+     - 140 ps
+     - tile trial placement timing
+   * - OCV on the non-common clock paths
+     - 30 ps
+     - the first top run with a clock tree
+   * - Longest wire stage
+     - 380 um, 320 ps
+     - top trial placement with repeaters
+   * - Tile power at 1.25 times peak
+     - 16 mW
+     - tile trial placement, with workload activity
+   * - Top power at 1.25 times peak
+     - 50 mW
+     - top trial placement, with workload activity
+   * - Macro power and timing
+     - 4 mW, typical timing
+     - stays an estimate
+
+The cells of the top come to about 15,100 in all:
+
+- 8,192 probe port buffers
+- about 2,000 for the delay-line registers and lane enables
+- 520 output registers and 552 clamps
+- about 800 lane repeaters
+- about 3,000 for the AHB slave, registers, power control, configuration engine, BIST
+  and synchronizers
+
+This is more than the 11,000 that the specification estimates for the top, mainly because
+of the port buffers, and puts the design near 223,000 cells rather than 219,000. The
+choice of K does not try to recover the difference.
+
+Risks
+-----
+
+- Tile fan-in. About 12 probe pins per um feed 16K wide mux trees under a grid heavy
+  enough for full toggle, with a third of M6 given to the top. The tile trial placement
+  shows whether the two-layer pin plan and the placement of each group under its pins
+  route.
+- Far-tile lanes. The lanes of tiles 0 and 4 pass the clamps, the macros and the
+  delay-line registers of the other tiles on their way to the east edge. Their stage is
+  the longest in the design.
+- VDD_PRB drop at peak toggle. 16 mW over 8,500 um² is about 1.9 W/mm² at 1.25 times
+  peak, 1.5 W/mm² at peak.
+- Macro model. The timing of the macro at SS and FF and its power are not modelled. The
+  delay-line paths and the VDD load rest on estimates.
+- Scan chain lengths. The ``fabric_clk`` chain 32 is short and the tile chains are long,
+  so shift time is set by the tile chains.
