@@ -70,8 +70,8 @@ Reset of one domain alone
 - In the fabric domain the trace-reset flag (``STATUS.trace_reset``) is set. While it
   is set, the capture is disarmed (``ARM`` reads 0), a pending trace-side write ends
   with ERROR, and new writes to ``ARM`` (1), ``BIST_START``, ``CFG_DATA`` and
-  ``CFG_UPDATE`` get ERROR. The flag clears three ``fabric_clk`` edges after the
-  trace reset is released. Other registers and the power state are untouched.
+  ``CFG_UPDATE`` get ERROR. The flag clears four ``fabric_clk`` edges after the
+  trace reset is released (two in its reset synchronizer and two more flops). Other registers and the power state are untouched.
 - A completed BIST result (``done``, ``fail``, fail mask) stays as it was; a BIST run
   that was in progress ends with ``done`` = 0 and ``running`` = 0.
 
@@ -497,9 +497,9 @@ Registers
 
 Unused bits read 0 and ignore writes. Every other address is unmapped.
 
-``STATUS.valid``, ``cfg_busy``, ``bist_running`` as seen by the trace domain, and
-``ack`` are synchronized copies and lag their source by two or three ``fabric_clk``
-edges. ``STATUS.armed`` is the fabric arm register.
+``STATUS.valid``, ``cfg_busy`` and ``ack`` are synchronized copies and lag their
+source by two or three ``fabric_clk`` edges. ``STATUS.armed`` and ``bist_running`` are
+fabric registers.
 
 Arm and disarm
 ~~~~~~~~~~~~~~
