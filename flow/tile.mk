@@ -1,0 +1,120 @@
+# SETTINGS
+TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+TILE_RTL_DIR ?= $(TILE_ROOT)/rtl
+TILE_WORK ?= $(TILE_ROOT)/build/pcn_tile
+TILE_CORES ?= 8
+
+TILE_SRC := $(TILE_WORK)/src
+TILE_RESULTS := $(TILE_WORK)/results/asap7/pcn_tile/base
+TILE_CHECKS := $(TILE_WORK)/checks
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add to it.
+# DFFHQx4 has no scan twin. SDFH stays free so that repair can size scan flops.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(TILE_SRC)/flow/pcn_tile/config.mk \
+    WORK_HOME=$(TILE_WORK) \
+    NUM_CORES=$(TILE_CORES) \
+    DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+# RUN-TIME COPIES
+# ORFS rebuilds on dates. Each copy is rewritten only when its content differs,
+# so a stage is redone only when one of its inputs really changed.
+TILE_RTL := pcn_pkg pcn_clock_gate pcn_probe_reg pcn_stage1 pcn_stage2 pcn_select_chain pcn_tile
+TILE_RTL_COPIES := $(patsubst %,$(TILE_SRC)/rtl/%.sv,$(TILE_RTL))
+TILE_SDC_COPIES := $(patsubst $(TILE_ROOT)/%,$(TILE_SRC)/%,$(wildcard $(TILE_ROOT)/constraints/pcn_tile_*.sdc))
+TILE_FLOW_COPIES := $(patsubst $(TILE_ROOT)/%,$(TILE_SRC)/%, \
+    $(wildcard $(TILE_ROOT)/flow/pcn_tile/*) \
+    $(wildcard $(TILE_ROOT)/flow/common/*) \
+    $(TILE_ROOT)/scripts/check_floorplan.tcl)
+TILE_CONFIG := $(TILE_SRC)/flow/pcn_tile/config.mk
+
+$(TILE_SRC)/rtl/%.sv: $(TILE_RTL_DIR)/%.sv
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(TILE_SRC)/%: $(TILE_ROOT)/%
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+# STAGES
+TILE_FLOW := $(TILE_SRC)/flow/pcn_tile
+TILE_COMMON := $(TILE_SRC)/flow/common
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE_RTL_COPIES) $(TILE_SRC)/constraints/pcn_tile_flow.sdc $(TILE_CONFIG) \
+        $(TILE_FLOW)/set_rc.tcl
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) synth
+
+$(TILE_WORK)/core_area.mk: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOW)/size_core.tcl
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/size_core.tcl RUN_LOG_NAME_STEM=1_4_size_core
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(TILE_WORK)/core_area.mk $(TILE_CONFIG) \
+        $(TILE_FLOW)/pdn.tcl $(TILE_FLOW)/m6_bands.tcl $(TILE_FLOW)/pins.tcl $(TILE_COMMON)/scan_swap.tcl
+	$(TILE_ORFS) do-floorplan
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_CONFIG) $(TILE_COMMON)/scan_stitch.tcl
+	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_CONFIG) \
+        $(TILE_FLOW)/repair_rules.tcl $(TILE_FLOW)/repair_placed.tcl
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_FLOW)/post_cts.tcl
+	$(TILE_ORFS) do-4_1_cts do-4_cts
+
+# CHECKS
+# check_placed.tcl fails on an unconstrained endpoint, an SDC name that matches
+# nothing, an illegal macro or an unconnected supply pin. The shift SDC is not
+# checked here: with SE held high, OpenSTA passes no clock edge through the
+# ICGs and leaves their registers untimed, which sign-off does not.
+TILE_CHECK_DB ?= 3_3_place_gp.odb
+
+tile_check_placed = CHECK_DB=$(TILE_RESULTS)/$(1) CHECK_SDC=$(TILE_SRC)/constraints/pcn_tile_$(2).sdc \
+    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_COMMON)/check_placed.tcl RUN_LOG_NAME_STEM=check_$(2)_$(basename $(1))
+
+$(TILE_CHECKS)/gpl.ok: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC_COPIES) $(TILE_COMMON)/check_placed.tcl
+	@mkdir -p $(@D)
+	$(call tile_check_placed,3_3_place_gp.odb,flow)
+	touch $@
+
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-check tile-report
+tile-synth: $(TILE_RESULTS)/1_synth.odb
+
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+
+tile-gpl: $(TILE_CHECKS)/gpl.ok
+
+tile-place: $(TILE_RESULTS)/3_place.odb
+
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+tile-check: $(TILE_RESULTS)/$(TILE_CHECK_DB) $(TILE_SDC_COPIES) $(TILE_FLOW_COPIES)
+	$(call tile_check_placed,$(TILE_CHECK_DB),flow)
+	$(call tile_check_placed,$(TILE_CHECK_DB),func)
+	CHECK_DB=$(TILE_RESULTS)/$(TILE_CHECK_DB) \
+	    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_SRC)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$(basename $(TILE_CHECK_DB))
+
+TILE_REPORT_STAGES ?= 3_3_place_gp 3_place
+
+tile-report: $(addprefix $(TILE_RESULTS)/,$(addsuffix .odb,$(TILE_REPORT_STAGES))) $(TILE_COMMON)/report_placed.tcl
+	for stage in $(TILE_REPORT_STAGES); do \
+	    REPORT_DB=$(TILE_RESULTS)/$$stage.odb \
+	        $(TILE_ORFS) run RUN_SCRIPT=$(TILE_COMMON)/report_placed.tcl RUN_LOG_NAME_STEM=report_$$stage || exit 1; \
+	done
+
+# PICTURE
+TILE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
+    asap7_tech_1x_201209.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_R_1x_220121a.lef \
+    asap7sc7p5t_28_SL_1x_220121a.lef)
+TILE_PICTURE ?= $(TILE_ROOT)/runs/tile_trial_place.png
+
+.PHONY: tile-picture
+tile-picture: $(TILE_RESULTS)/3_place.odb $(TILE_COMMON)/layout_png.py
+	$(TILE_ORFS) 3_place.odb.def
+	klayout -zz -rd def_file=$(TILE_RESULTS)/3_place.odb.def -rd lef_files="$(TILE_LEFS)" \
+	    -rd out=$(TILE_PICTURE) -r $(TILE_COMMON)/layout_png.py

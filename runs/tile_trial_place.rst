@@ -1,0 +1,187 @@
+pcn_tile trial through detailed placement
+=========================================
+
+``pcn_tile`` was taken from the committed RTL through synthesis, floorplan, global
+placement, repair and detailed placement with OpenROAD-flow-scripts on ASAP7 at 1.0 GHz,
+with ``make tile-place`` and ``make tile-check`` on 8 threads. The flow reads
+``constraints/pcn_tile_flow.sdc``, which leaves ``scan_en`` and ``scan_mode`` free so that
+shift paths get hold repair after the clock tree. All timing below has the scan flops, the
+60 clock gates, 5% early and late derates and the specification's uncertainty (30 ps
+setup, 8 ps hold). Clocks are ideal up to detailed placement.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist by ``flow/pcn_tile/size_core.tcl``. Each
+flop counts at the area of the scan flop that replaces it after the floorplan, taps are
+counted per row, and the core is made 52% full at a height of 100/85 of its width,
+rounded to sites and rows. The result lands in ``build/pcn_tile/core_area.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cell area counted (3,524 scan flops, 1,186 taps)
+     - 3,660.7 um2
+   * - Core
+     - 77.382 x 90.990 um, at (1.08, 1.08)
+   * - Die
+     - 79.542 x 93.150 um
+   * - Utilization at the start of placement (cells and taps)
+     - 52.0%
+   * - Utilization after detailed placement
+     - 50.4%
+
+The die is smaller than the planned 85 x 100 um, since the netlist came out at
+3,661 um2 rather than the 4,400 um2 that size implies.
+
+The probe pins sit on the north edge in index order from west to east, 83 nm apart, even
+bits on M5 and odd bits on M3. All other pins are on M5 on the south edge, lanes in index
+order and ``trace_clk`` at x = 39.76 um, the middle. Signals route on M2 to M6.
+
+The M6 straps are the supply pins, a VDD and a VSS strap of 0.288 um in every 5.76 um.
+Midway between two pairs lies a band of 30 M6 tracks (1.92 um) that routing blockages keep
+free of the tile's signals, so that the top can route across. The 16 bands cover 0.330 of
+the height. ``write_abstract_lef`` leaves blockages out of the LEF, so the bands stay open
+in the abstract, but only without ``-bloat_occupied_layers``. ORFS's ``generate_abstract``
+uses that option, which covers all of M6, so the tile's abstract needs its own call.
+
+Results
+-------
+
+Synthesis gave 27,955 cells (3,369 um2), with 3,524 DFFHQNx1 and 60 ICGx1. All 3,524
+flops were swapped to SDFHx1 and stitched into four chains of 881.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After global placement
+     - After detailed placement
+   * - Placed cells, without taps
+     - 26,625
+     - 27,969
+   * - SLVT share
+     - 18.8%
+     - 18.1%
+   * - Worst setup at slow
+     - -10,881 ps
+     - +32.2 ps
+   * - Total negative setup at slow
+     - -31,484 ns
+     - 0
+   * - Worst setup at slow, without paths from ``scan_en``
+     - +215.3 ps
+     - +170.9 ps
+   * - Worst hold at fast
+     - -0.6 ps
+     - -0.7 ps
+
+After global placement the chains are stitched but ``scan_en`` drives its 3,584 SE and
+ICG pins unbuffered, so that column shows the stitch, not the placement. After detailed
+placement the worst path without ``scan_en`` runs from ``cfg_shift`` to the enable of a
+chain-word clock gate. The worst register-to-register path, from ``rst_n_q`` to
+``u_stage2.g_lane[10].lane_q`` through the reset's buffer tree and two gates, has
+274 ps to spare. The hold miss is a probe input straight into its register, with ideal
+clocks.
+
+scan_en and setup repair
+------------------------
+
+ORFS repairs only design rules at placement. Driven by slew alone, ``repair_design``
+built chains of buffers for ``scan_en`` (11 levels, -482 ps on a stand-in netlist with
+the tile's ports). A fanout bound of 16 (``repair_rules.tcl``, flow only) gave trees, but
+their BUFx2 levels still missed at the 500 ps input budget. We added a setup repair with
+20 ps of margin after ``repair_design`` (``repair_placed.tcl``), which only resized the
+tree::
+
+    [INFO RSZ-0035] Found 511 fanout violations.
+    [INFO RSZ-0038] Inserted 1344 buffers in 511 nets.
+    [INFO RSZ-0094] Found 1292 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 91 instances: 19 up, 0 up match, 0 down, 72 VT
+
+.. list-table::
+   :header-rows: 1
+
+   * - After detailed placement
+     - Fanout bound only
+     - With setup repair
+   * - Worst setup at slow
+     - -190.2 ps
+     - +32.2 ps
+   * - Total negative setup at slow
+     - -31,956 ps
+     - 0
+   * - Failing endpoints
+     - 867
+     - 0
+
+The first check of a placed database, on the stand-in, also found 3,004 supply pins off
+their nets. The cells added by placement and by the stitch had missed ``global_connect``,
+which ORFS runs only at the PDN and the final report. The stitch and the repair hook now
+run it.
+
+Run times
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - Synthesis (1_1, 1_2, 1_synth)
+     - 41 s
+     - 730 MB
+   * - Floorplan, scan swap, pins, taps, PDN (2_1 to 2_4)
+     - 60 s
+     - 828 MB
+   * - Global placement and stitch (3_1 to 3_3)
+     - 111 s
+     - 1,090 MB
+   * - Buffering and setup repair (3_4)
+     - 66 s
+     - 906 MB
+   * - Detailed placement (3_5)
+     - 53 s
+     - 926 MB
+   * - Checks (``make tile-check``)
+     - 35 s
+     - 882 MB
+
+Checks
+------
+
+``flow/common/check_placed.tcl`` passed on the globally placed database with the flow SDC
+and with the func SDC: no SDC warning, a clean ``check_setup``, no macros and 55,614
+supply pins all on their nets. With a line naming ``probe_spare`` it exits with 1::
+
+    FAULT: SDC: [WARNING STA-0366] port 'probe_spare' not found.
+
+``scripts/check_floorplan.tcl`` passed (52.0% at the start, pins, M6 to the top, 0.330 in
+bands, four chains of 881, ``scan_en`` at all 3,524 SE pins). On a copy with
+``probe[5]`` moved south and the SI of one chain's first flop cut it exits with 1::
+
+    MISS: probe[5] is not on the north edge
+    MISS: probe[6] is not east of the bit before it
+    MISS: chain 2 forks or breaks after 0 flops
+    MISS: 3 complete scan chains, target 4
+
+On the stand-in netlist the same scripts also failed on missing output delays, on an
+unplaced macro with open supply pins, and on ``MAX_ROUTING_LAYER`` set to M7.
+
+Open items
+----------
+
+- The shift SDC is not checked by ``make tile-check``. With SE held high OpenSTA passes
+  no clock edge through the ICGs, and reports 4,226 unconstrained endpoints behind or fed
+  by them. The sign-off timing run must judge that mode.
+- A trial clock tree (``make tile-cts``) met hold with 4,099 hold buffers (8.1% more
+  area, 56.4% full), mostly on probe inputs, whose minimum input delay is 0. Setup then
+  stood at -0.7 ps on ``scan_en`` and +6.0 ps from ``cfg_shift`` to a chain-word clock
+  gate, whose clock arrives 110 ps before the registers' mean. A register on
+  ``cfg_shift`` and ``cfg_update`` ahead of the gate enables would relieve these paths,
+  at a cycle of latency.
+- Not done: routing, the abstract and timing views, the chains' flush in simulation,
+  and the sign-off tool's early run, for which the tile has no configuration yet.
