@@ -63,8 +63,7 @@
   "flow": {
     "config": "flow/pcn_tile/config.mk",
     "sdc": [
-      "constraints/pcn_tile_func.sdc",
-      "constraints/pcn_tile_shift.sdc"
+      "constraints/pcn_tile_func.sdc"
     ]
   },
   "goal": {

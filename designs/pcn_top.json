@@ -24,16 +24,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "trace_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fabric_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "trace_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "trace_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "trace_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pcn_top_tb",
-    "files": ["tb/pcn_top_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/pcn_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -53,9 +77,22 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/pcn_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pcn_top/config.mk", "sdc": ["constraints/pcn_top_func.sdc", "constraints/pcn_top_shift.sdc"]},
-  "goal": {"figure": "bench_lane_words_per_kcycle", "claimed": 1000},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pcn_top/config.mk",
+    "sdc": [
+      "constraints/pcn_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_words_per_kcycle",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -19,3 +19,48 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# PORT BUDGETS
+# The tile's share of the top's budgets: the top's probe budget of 0.45 ns plus its
+# buffer strip, and one top register stage on each side of the lane and control pins.
+[[timing.port]]
+name = "probe*"
+input_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "trace_rst_n"
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "lane*"
+output_ns = [0.0, 0.45]
+load_ff = 4
+
+[[timing.port]]
+name = "trace_clk"
+driver = "BUFx2_ASAP7_75t_L"
