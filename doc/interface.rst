@@ -70,8 +70,9 @@ Reset of one domain alone
 - In the fabric domain the trace-reset flag (``STATUS.trace_reset``) is set. While it
   is set, the capture is disarmed (``ARM`` reads 0), a pending trace-side write ends
   with ERROR, and new writes to ``ARM`` (1), ``BIST_START``, ``CFG_DATA`` and
-  ``CFG_UPDATE`` get ERROR. The flag clears four ``fabric_clk`` edges after the
-  trace reset is released (two in its reset synchronizer and two more flops). Other registers and the power state are untouched.
+  ``CFG_UPDATE`` get ERROR. The flag clears on the fourth or fifth ``fabric_clk`` edge
+  after the trace reset is released (two in its reset synchronizer and two more flops,
+  plus one edge where the release falls too near an edge to be taken). Other registers and the power state are untouched.
 - A completed BIST result (``done``, ``fail``, fail mask) stays as it was; a BIST run
   that was in progress ends with ``done`` = 0 and ``running`` = 0.
 
@@ -210,22 +211,21 @@ Ports of ``pcn_tile``
 Lane selection
 --------------
 
-Each tile has K = 8 stage-one outputs per group of 64 probe nets, 16 groups, and
-two stage-two halves of 32 lanes. With ``S2W = ceil(log2(8*K))`` (6 at K = 8):
+Each tile has K = 7 stage-one outputs per group of 64 probe nets, 16 groups, and
+two stage-two halves of 32 lanes. With ``S2W = ceil(log2(8*K))`` (6 at K = 7):
 
-- Stage-one output ``j = 8*g + k`` (group ``g`` = 0 to 15, ``k`` = 0 to 7) carries
+- Stage-one output ``j = K*g + k`` (group ``g`` = 0 to 15, ``k`` = 0 to K-1) carries
   ``probe[64*g + sel1[j]]`` of the tile, where ``sel1[j]`` is a 6-bit select.
 - Lane ``l`` (0 to 63) is in half ``h = l / 32`` (0 west, groups 0 to 7; 1 east,
-  groups 8 to 15). Its select ``sel2[l]`` picks stage-one output ``64*h + sel2[l]``.
-  A select of ``8*K`` or more (possible only where ``8*K`` is not a power of two)
-  gives 0.
+  groups 8 to 15). Its select ``sel2[l]`` picks stage-one output ``8*K*h + sel2[l]``.
+  A select of ``8*K`` or more (56 to 63 at K = 7) gives 0.
 - Global lane ``64*t + l`` of ``trace_lane`` is lane ``l`` of tile ``t``.
 
 Configuration chain
 ~~~~~~~~~~~~~~~~~~~
 
-Each tile's selects form one chain of ``CHAIN_LEN = 96*K + 64*S2W`` bits (1,152 at
-K = 8, 36 words of 32 bits). On a ``trace_clk`` edge with ``cfg_shift`` high the
+Each tile's selects form one chain of ``CHAIN_LEN = 96*K + 64*S2W`` bits (1,056 at
+K = 7, 33 words of 32 bits). On a ``trace_clk`` edge with ``cfg_shift`` high the
 chain takes ``chain <= {chain[CHAIN_LEN-2:0], cfg_in}``, and ``cfg_out`` is
 ``chain[CHAIN_LEN-1]``.
 
@@ -240,8 +240,8 @@ chain takes ``chain <= {chain[CHAIN_LEN-2:0], cfg_in}``, and ``cfg_out`` is
      - ``chain[96*K + S2W*l +: S2W]``
 
 The configuration engine shifts each 32-bit word bit 31 first. After software
-writes words ``w[0]`` to ``w[35]`` to a tile, the chain holds
-``{w[0], w[1], ..., w[35]}`` with ``w[0]`` in the top bits.
+writes words ``w[0]`` to ``w[32]`` to a tile, the chain holds
+``{w[0], w[1], ..., w[32]}`` with ``w[0]`` in the top bits.
 
 Update timing
 ~~~~~~~~~~~~~
@@ -406,13 +406,17 @@ The slave decodes 12 address bits. Every register is 32 bits wide and word align
 - A write to a read-only register is ignored with OKAY; a read of a write-only
   register returns 0.
 - Reads have no wait states, except ``CFG_READBACK`` (below) and a transfer held in
-  the first cycles after ``fabric_rst_n``.
+  the first cycles after ``fabric_rst_n``. Writes to other registers may take one.
 - Writes to ``ARM``, ``BIST_START``, ``CFG_DATA`` and ``CFG_UPDATE`` cross into the
-  trace domain. Each is held in wait states until the trace side has acknowledged it,
-  and ends with OKAY; if the trace-reset flag rises first, it ends with ERROR and has
-  no effect. A ``CFG_DATA`` or ``CFG_UPDATE`` write while the engine is busy waits
-  until the engine can take it. Expect up to about 16 ``fabric_clk`` cycles of wait
-  for one word; the bus is never held longer than the word ahead of it needs.
+  trace domain. Each is held in wait states until the trace side has acknowledged it
+  (a word or an update once it has been carried out), and ends with OKAY. If the
+  trace-reset flag rises first, it ends with ERROR and the command is not completed.
+  A ``CFG_DATA`` word cut by the trace reset may have been partly shifted, from 0 to
+  31 of its bits, into its target tiles, whose chains must then be reloaded (see
+  Reset of one domain alone). A word is never shifted twice.
+- A ``CFG_DATA`` or ``CFG_UPDATE`` write while the engine is busy waits
+  until the engine can take it. A word takes at most 20 ``fabric_clk`` cycles of wait
+  states, and an update whose largest delay is ``D`` at most 20 + ``D``/4.
 
 Registers
 ---------
@@ -545,7 +549,7 @@ Configuration
   every word written before it.
 - A read of ``CFG_READBACK`` is held in wait states until every accepted word and
   update has completed, and returns the read-back word of the last word. Writing
-  the 36 words of a chain and reading ``CFG_READBACK`` after each returns the chain
+  the 33 words of a chain and reading ``CFG_READBACK`` after each returns the chain
   that was there before.
 - Words and updates are executed in the order written. The select registers lose
   their contents at power-down and must be reloaded after power-up.

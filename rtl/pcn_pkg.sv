@@ -2,7 +2,7 @@
 package pcn_pkg;
 
   // STAGE-ONE FAN-IN
-  localparam int K = 8;  // stage-one outputs per group, legal 6 to 10
+  localparam int K = 7;  // stage-one outputs per group, legal 6 to 10
 
   // TILE SIZES
   localparam int PROBES = 1024;
