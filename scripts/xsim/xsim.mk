@@ -1,0 +1,32 @@
+# SETTINGS
+XSIM_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PYTHON ?= python3
+
+# CLAMP_DESIGN and RESET_X_DESIGN each name a netlist of pcn_top or the word rtl. An empty
+# CLAMP_DESIGN takes the newest netlist of the top flow (6_final.v, 1_synth.v, then 1_2_yosys.v).
+CLAMP_DESIGN ?=
+RESET_X_DESIGN ?= rtl
+
+CLAMP_SIM = $(PYTHON) $(XSIM_DIR)/clamp_sim.py $(if $(CLAMP_DESIGN),--design $(CLAMP_DESIGN))
+RESET_X_SIM = $(PYTHON) $(XSIM_DIR)/reset_x_sim.py --design $(RESET_X_DESIGN)
+
+.PHONY: clamp-sim reset-x-sim xsim-mutants
+
+# FOUR-STATE SIMULATIONS
+clamp-sim:
+	$(CLAMP_SIM)
+
+reset-x-sim:
+	$(RESET_X_SIM)
+
+# SEEN TO FAIL
+# Every mutant must end in a failed check (exit 1). A pass or a run that could not start
+# (exit 2) fails this target. The reset mutant is made on the RTL.
+xsim-mutants:
+	@for mutant in scan lane; do \
+	    $(CLAMP_SIM) --mutant $$mutant; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "FAIL clamp mutant $$mutant gave exit $$status, expected 1"; exit 1; fi; \
+	done
+	@$(PYTHON) $(XSIM_DIR)/reset_x_sim.py --design rtl --mutant reset; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "FAIL reset mutant gave exit $$status, expected 1"; exit 1; fi
+	@echo "PASS xsim mutants: every mutant was caught"
