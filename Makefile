@@ -35,6 +35,9 @@ ci-function:
 -include flow/tile.mk
 -include flow/top.mk
 
+# OWN CHECKS
+include scripts/xsim/xsim.mk
+
 # CONTINUOUS INTEGRATION
 ci: model cases ci-function
 

@@ -15,8 +15,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# The first flavour gives flops, clock buffers, taps and ties.
-export ASAP7_USE_VT = LVT RVT SLVT
+# The first flavour gives flops, clock buffers, taps and ties. SLVT is left out: with it,
+# repair took the K = 7 tile to 25.4% SLVT, over the specification's 25%, and LVT with RVT
+# alone met timing with 25 ps to spare (runs/k_choice.rst).
+export ASAP7_USE_VT = LVT RVT
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
