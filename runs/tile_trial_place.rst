@@ -3,7 +3,8 @@ pcn_tile trial through detailed placement
 
 ``pcn_tile`` was taken from the committed RTL through synthesis, floorplan, global
 placement, repair and detailed placement with OpenROAD-flow-scripts on ASAP7 at 1.0 GHz,
-with ``make tile-place`` and ``make tile-check`` on 8 threads. The flow reads
+with ``make tile-place`` and ``make tile-check`` on 6 threads, at K = 7 with LVT and RVT
+cells (run ``tile_k7_lvt_rvt``; the K = 8 trial is in the record of the choice of K). The flow reads
 ``constraints/pcn_tile_flow.sdc``, which leaves ``scan_en`` and ``scan_mode`` free so that
 shift paths get hold repair after the clock tree. All timing below has the scan flops, the
 60 clock gates, 5% early and late derates and the specification's uncertainty (30 ps
@@ -22,27 +23,27 @@ rounded to sites and rows. The result lands in ``build/pcn_tile/core_area.mk``.
 
    * - Item
      - Value
-   * - Cell area counted (3,524 scan flops, 1,186 taps)
-     - 3,660.7 um2
+   * - Cell area counted (3,316 scan flops, 1,111 taps)
+     - 3,341.9 um2
    * - Core
-     - 77.382 x 90.990 um, at (1.08, 1.08)
+     - 73.926 x 86.940 um, at (1.08, 1.08)
    * - Die
-     - 79.542 x 93.150 um
+     - 76.086 x 89.100 um
    * - Utilization at the start of placement (cells and taps)
      - 52.0%
    * - Utilization after detailed placement
-     - 50.4%
+     - 50.3%
 
 The die is smaller than the planned 85 x 100 um, since the netlist came out at
-3,661 um2 rather than the 4,400 um2 that size implies.
+3,342 um2 rather than the 4,400 um2 that size implies.
 
 The probe pins sit on the north edge in index order from west to east, 83 nm apart, even
 bits on M5 and odd bits on M3. All other pins are on M5 on the south edge, lanes in index
-order and ``trace_clk`` at x = 39.76 um, the middle. Signals route on M2 to M6.
+order and ``trace_clk`` at x = 38.03 um, the middle. Signals route on M2 to M6.
 
 The M6 straps are the supply pins, a VDD and a VSS strap of 0.288 um in every 5.76 um.
 Midway between two pairs lies a band of 30 M6 tracks (1.92 um) that routing blockages keep
-free of the tile's signals, so that the top can route across. The 16 bands cover 0.330 of
+free of the tile's signals, so that the top can route across. The 15 bands cover 0.323 of
 the height. ``write_abstract_lef`` leaves blockages out of the LEF, so the bands stay open
 in the abstract, but only without ``-bloat_occupied_layers``. ORFS's ``generate_abstract``
 uses that option, which covers all of M6, so the tile's abstract needs its own call.
@@ -50,8 +51,8 @@ uses that option, which covers all of M6, so the tile's abstract needs its own c
 Results
 -------
 
-Synthesis gave 27,955 cells (3,369 um2), with 3,524 DFFHQNx1 and 60 ICGx1. All 3,524
-flops were swapped to SDFHx1 and stitched into four chains of 881.
+Synthesis gave 25,638 cells (3,068 um2), with 3,316 DFFHQNx1 and 57 ICGx1. All 3,316
+flops were swapped to SDFHx1 and stitched into four chains of 829.
 
 .. list-table::
    :header-rows: 1
@@ -60,31 +61,30 @@ flops were swapped to SDFHx1 and stitched into four chains of 881.
      - After global placement
      - After detailed placement
    * - Placed cells, without taps
-     - 26,625
-     - 27,969
+     - 24,323
+     - 25,492
    * - SLVT share
-     - 18.8%
-     - 18.1%
+     - 0%
+     - 0%
    * - Worst setup at slow
-     - -10,881 ps
-     - +32.2 ps
+     - -9,290 ps
+     - +24.6 ps
    * - Total negative setup at slow
-     - -31,484 ns
+     - -25,903 ns
      - 0
    * - Worst setup at slow, without paths from ``scan_en``
-     - +215.3 ps
-     - +170.9 ps
+     - +211.1 ps
+     - +87.3 ps
    * - Worst hold at fast
-     - -0.6 ps
-     - -0.7 ps
+     - +0.9 ps
+     - +0.8 ps
 
-After global placement the chains are stitched but ``scan_en`` drives its 3,584 SE and
+After global placement the chains are stitched but ``scan_en`` drives its 3,373 SE and
 ICG pins unbuffered, so that column shows the stitch, not the placement. After detailed
-placement the worst path without ``scan_en`` runs from ``cfg_shift`` to the enable of a
-chain-word clock gate. The worst register-to-register path, from ``rst_n_q`` to
-``u_stage2.g_lane[10].lane_q`` through the reset's buffer tree and two gates, has
-274 ps to spare. The hold miss is a probe input straight into its register, with ideal
-clocks.
+placement the worst path without ``scan_en`` runs from ``u_select_chain.shift_q``, which
+drives the 384 stage-two select muxes, to a stage-two active select register, with
+87 ps to spare. The figures of the sections below (repair, run times, checks) come from
+the K = 8 trial, the first run of this flow; the K = 7 run took the same steps.
 
 scan_en and setup repair
 ------------------------
