@@ -155,8 +155,12 @@ testbench.
        end OKAY and never be sent, or see an illegal one-cycle ERROR.
      - Two more fabric flops on the flag. Each trace-side write waits for the trace
        side's acknowledge, or ends with ERROR when the synchronized flag rises.
-       Acknowledge toggles pass one more stage than the flag.
-     - ``reset_trace``, ``reset_random``
+       Acknowledge toggles pass one more stage than the flag. OKAY always means done.
+       A word that completes just before the trace reset can still end with ERROR,
+       since its acknowledge is lost with the trace side's state, so ERROR means
+       that the word was shifted by 0 to 32 bits and the chain must be reloaded.
+     - ``reset_trace``, ``reset_random`` (the bench found the whole-word case at
+       seeds 4 and 8 before the interface stated it)
    * - DR-20
      - serious
      - A repeated BIST could report the previous run's pass before the new run had

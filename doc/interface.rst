@@ -410,10 +410,13 @@ The slave decodes 12 address bits. Every register is 32 bits wide and word align
 - Writes to ``ARM``, ``BIST_START``, ``CFG_DATA`` and ``CFG_UPDATE`` cross into the
   trace domain. Each is held in wait states until the trace side has acknowledged it
   (a word or an update once it has been carried out), and ends with OKAY. If the
-  trace-reset flag rises first, it ends with ERROR and the command is not completed.
-  A ``CFG_DATA`` word cut by the trace reset may have been partly shifted, from 0 to
-  31 of its bits, into its target tiles, whose chains must then be reloaded (see
-  Reset of one domain alone). A word is never shifted twice.
+  trace-reset flag rises first, it ends with ERROR: the trace side was reset while the
+  command was in flight, and the command may have been carried out in part, in whole
+  or not at all. A ``CFG_DATA`` word that ends so has been shifted by 0 to 32 of its
+  bits into its target tiles, whose chains must then be reloaded (see Reset of one
+  domain alone); a word that completes just before the reset can still end with ERROR,
+  because its acknowledge is lost with the trace side's state. A word is never shifted
+  twice, and OKAY always means that the command was carried out.
 - A ``CFG_DATA`` or ``CFG_UPDATE`` write while the engine is busy waits
   until the engine can take it. A word takes at most 20 ``fabric_clk`` cycles of wait
   states, and an update whose largest delay is ``D`` at most 20 + ``D``/4.

@@ -86,11 +86,11 @@ time.
      - 1,408
      - 44
 
-The first synthesis is at K = 8. The tile trial placement at 52% gives the placed cell
-count, and we take the slope per step of K from a second synthesis at a neighbouring K.
-K is then set, from 6 to 10, to the value whose placed count comes nearest 26,000 a tile,
-which puts the design at about 219,000 cells in all. If K is not 8, the K = 8 figures in
-the Amberjack-PCN interface are updated in the same change.
+The first synthesis was at K = 8. We placed the tile at K = 8 and K = 7 and set K to the
+value whose placed count comes nearest 26,000 a tile: K = 7, with 25,492 cells against
+27,969 at K = 8 (runs ``tile_k8`` and ``tile_k7_lvt_rvt`` in the record of the choice of
+K). That puts the design at about 219,000 cells in all. At K = 7 a stage-two half has 56
+inputs, and the select codes 56 to 63 give 0.
 
 Top
 ---
@@ -574,7 +574,7 @@ flops are on chains except these:
 
 The scan check lists each of these with its reason. Chains do not mix clocks.
 
-Each tile has four chains of about 880 flops at K = 8 (estimate), declared as ``scan_in``
+Each tile has four chains of 829 flops at K = 7 (run ``tile_k7_lvt_rvt``), declared as ``scan_in``
 and ``scan_out`` in the RTL so that the LEF and the RTL agree. The top has 32 chains on
 ``trace_clk``. Top chain ``4*t + c`` carries chain ``c`` of tile ``t`` through its clamp,
 together with a share of the ``trace_clk`` flops of the top.

@@ -2,6 +2,7 @@
 import argparse
 import pathlib
 import random
+import sys
 
 import pcn_model as pm
 
@@ -24,15 +25,15 @@ HBURST_SINGLE = 0
 HBURST_INCR = 1
 
 
-def write_hex(path, words):
+def hex_text(words):
     lines = [HEADER]
     lines.extend(f"{word & pm.WORD_MASK:08x}" for word in words)
-    path.write_text("\n".join(lines) + "\n")
+    return "\n".join(lines) + "\n"
 
 
 # LANE MAPS
 def map_words(selections):
-    words = [MAP_MAGIC, pm.TILES, pm.CHAIN_WORDS, pm.LANES]
+    words = [MAP_MAGIC, pm.TILES, pm.CHAIN_WORDS, pm.LANES, pm.K]
     for selection in selections:
         words.extend(pm.chain_to_words(pm.TOP, pm.encode_chain(pm.TOP, selection)))
     for source in pm.global_sources(selections):
@@ -44,9 +45,15 @@ def map_words(selections):
 def make_maps(seed):
     rng = random.Random(seed)
     maps = {}
-    maps["a"] = [pm.random_selection(rng) for _ in range(pm.TILES)]
-    maps["b"] = [pm.differing_selection(rng, old) for old in maps["a"]]
-    maps["c"] = [pm.differing_selection(rng, old) for old in maps["b"]]
+    maps["a"] = [pm.with_unused_selects(rng, pm.random_selection(rng)) for _ in range(pm.TILES)]
+    maps["b"] = [pm.differing_selection(rng, a) for a in maps["a"]]
+    maps["c"] = [pm.differing_selection(rng, a, b) for a, b in zip(maps["a"], maps["b"])]
+
+    # Any row of map d can be broadcast over tiles that hold any row of a, b, c or d
+    others = maps["a"] + maps["b"] + maps["c"]
+    maps["d"] = []
+    for _ in range(pm.TILES):
+        maps["d"].append(pm.differing_selection(rng, *others, *maps["d"]))
     maps["workload"] = [pm.distinct_selection(rng) for _ in range(pm.TILES)]
     return maps
 
@@ -218,19 +225,37 @@ def make_ahb_script(seed):
     return script.words()
 
 
+def case_files(seed):
+    files = {}
+    for name, selections in make_maps(seed).items():
+        files[f"map_{name}.hex"] = hex_text(map_words(selections))
+    files["ahb_script.hex"] = hex_text(make_ahb_script(seed + 1))
+    return files
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test inputs of the pcn_top testbench.")
     parser.add_argument("--out", default=None, help="output folder (default tests/cases)")
     parser.add_argument("--seed", type=int, default=2024)
+    parser.add_argument("--check", action="store_true",
+                        help="compare the folder with freshly generated files and write nothing")
     args = parser.parse_args()
     root = pathlib.Path(__file__).resolve().parent.parent
     out = pathlib.Path(args.out) if args.out else root / "tests" / "cases"
-    out.mkdir(parents=True, exist_ok=True)
 
-    for name, selections in make_maps(args.seed).items():
-        write_hex(out / f"map_{name}.hex", map_words(selections))
-    write_hex(out / "ahb_script.hex", make_ahb_script(args.seed + 1))
+    files = case_files(args.seed)
+    if args.check:
+        stale = [name for name, text in files.items()
+                 if not (out / name).is_file() or (out / name).read_text() != text]
+        for name in stale:
+            print(f"{out / name} differs from the model; regenerate it")
+        return 1 if stale else 0
+
+    out.mkdir(parents=True, exist_ok=True)
+    for name, text in files.items():
+        (out / name).write_text(text)
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -2,6 +2,9 @@ import math
 from collections import deque
 from dataclasses import dataclass
 
+# STAGE-ONE FAN-IN
+K = 7  # stage-one outputs per group of 64 probe nets
+
 # SIZES
 TILES = 8
 TILE_PROBES = 1024
@@ -111,7 +114,7 @@ LEGAL_TRANSITIONS = {
 # TILE GEOMETRY
 @dataclass(frozen=True)
 class Geometry:
-    k: int = 8
+    k: int = K
 
     @property
     def stage1_outputs(self):
@@ -142,7 +145,7 @@ class Geometry:
         return (1 << self.chain_len) - 1
 
 
-TOP = Geometry(8)
+TOP = Geometry()
 CHAIN_LEN = TOP.chain_len
 CHAIN_WORDS = TOP.chain_words
 
@@ -192,6 +195,23 @@ def shift_word(geometry, chain, word):
     return chain, leaving
 
 
+def cut_word_chains(geometry, chain, word):
+    """Chains that a word cut by the trace reset may leave, indexed by the bits shifted (0 to 32)."""
+    result = []
+    for bits in range(WORD_BITS + 1):
+        shifted = (chain << bits) | ((word & WORD_MASK) >> (WORD_BITS - bits))
+        result.append(shifted & geometry.chain_mask)
+    return result
+
+
+def cut_word_bits(geometry, old_chain, word, new_chain):
+    """Bits of a cut word that explain the chain seen after the reset, or None if no count does."""
+    for bits, chain in enumerate(cut_word_chains(geometry, old_chain, word)):
+        if chain == new_chain:
+            return bits
+    return None
+
+
 def lane_source(geometry, selection, lane):
     """Probe index within the tile that a lane carries, or None for a constant 0."""
     half = lane // HALF_LANES
@@ -207,11 +227,11 @@ def lane_sources(geometry, selection):
     return [lane_source(geometry, selection, lane) for lane in range(TILE_LANES)]
 
 
-def global_sources(selections):
+def global_sources(selections, geometry=TOP):
     """Global probe index of each of the 512 lanes, None for a constant 0."""
     result = []
     for tile, selection in enumerate(selections):
-        for source in lane_sources(TOP, selection):
+        for source in lane_sources(geometry, selection):
             result.append(None if source is None else TILE_PROBES * tile + source)
     return result
 
@@ -234,20 +254,35 @@ def distinct_selection(rng, geometry=TOP):
     return Selection(tuple(sel1), tuple(sel2))
 
 
-def differing_selection(rng, reference, geometry=TOP):
-    """Random selection in which no lane carries the same probe as in the reference."""
-    old = lane_sources(geometry, reference)
+def with_unused_selects(rng, selection, geometry=TOP):
+    """Selection with every stage-two code from 8*K up placed on a random lane of each half."""
+    unused = list(range(geometry.half_inputs, 1 << geometry.s2w))
+    sel2 = list(selection.sel2)
+    for half in range(2):
+        lanes = rng.sample(range(HALF_LANES * half, HALF_LANES * (half + 1)), len(unused))
+        for lane, code in zip(lanes, unused):
+            sel2[lane] = code
+    return Selection(selection.sel1, tuple(sel2))
+
+
+def differing_selection(rng, *references, geometry=TOP):
+    """Random selection in which no lane carries the same probe as in any of the references.
+
+    A lane that is 0 in a reference is given a probe net, so 0 against 0 never counts as a change.
+    """
+    olds = [lane_sources(geometry, reference) for reference in references]
     while True:
         selection = random_selection(rng, geometry)
         sel2 = list(selection.sel2)
         for lane in range(TILE_LANES):
             for _ in range(200):
-                if lane_source(geometry, Selection(selection.sel1, tuple(sel2)), lane) != old[lane]:
+                source = lane_source(geometry, Selection(selection.sel1, tuple(sel2)), lane)
+                if all(source != old[lane] for old in olds):
                     break
                 sel2[lane] = rng.randrange(geometry.half_inputs)
         candidate = Selection(selection.sel1, tuple(sel2))
         new = lane_sources(geometry, candidate)
-        if all(a != b for a, b in zip(old, new)):
+        if all(a != b for old in olds for a, b in zip(old, new)):
             return candidate
 
 
@@ -306,8 +341,8 @@ class TraceModel:
     arm() and disarm() act on the next edge, as the synchronized arm seen by the trace domain.
     """
 
-    def __init__(self):
-        self.tiles = [TileModel(TOP) for _ in range(TILES)]
+    def __init__(self, geometry=TOP):
+        self.tiles = [TileModel(geometry) for _ in range(TILES)]
         self.armed = False
         self.enable = 0
         self.delays = [0] * TILES
@@ -467,8 +502,9 @@ class PcnRegisters:
     power-state machine, and finish_bist() delivers a BIST result.
     """
 
-    def __init__(self):
-        self.tiles = [TileModel(TOP) for _ in range(TILES)]
+    def __init__(self, geometry=TOP):
+        self.geometry = geometry
+        self.tiles = [TileModel(geometry) for _ in range(TILES)]
         self.power = PowerFsm()
         self.ack = 0
         self.trace_reset = False
@@ -499,6 +535,18 @@ class PcnRegisters:
         if self.bist_running:
             self.bist_running = 0
             self.bist_done = 0
+
+    def cut_cfg_data(self, word, bits):
+        """A CFG_DATA word held when the trace reset came: ERROR, with 0 to 32 of its bits shifted."""
+        if not 0 <= bits <= WORD_BITS:
+            raise ValueError("a cut word shifts 0 to 32 bits")
+        target = self.cfg_ctrl & 0xFF
+        for tile in range(TILES):
+            if target >> tile & 1:
+                model = self.tiles[tile]
+                model.chain = cut_word_chains(self.geometry, model.chain, word)[bits]
+        self.assert_trace_reset()
+        return ERROR
 
     def release_trace_reset(self):
         self.trace_reset = False
@@ -639,7 +687,7 @@ class PcnRegisters:
         readback_tile = (self.cfg_ctrl >> 8) & 7
         for tile in range(TILES):
             if target >> tile & 1:
-                chain, leaving = shift_word(TOP, self.tiles[tile].chain, word)
+                chain, leaving = shift_word(self.geometry, self.tiles[tile].chain, word)
                 self.tiles[tile].chain = chain
                 if tile == readback_tile:
                     self.readback = leaving
@@ -653,11 +701,11 @@ class PcnRegisters:
         for tile in range(TILES):
             if mask >> tile & 1:
                 model = self.tiles[tile]
-                model.active = decode_chain(TOP, model.chain)
+                model.active = decode_chain(self.geometry, model.chain)
         return OKAY
 
     def active_sources(self):
-        return global_sources([model.active for model in self.tiles])
+        return global_sources([model.active for model in self.tiles], self.geometry)
 
 
 def power_up(registers, limit=1000):

@@ -1,6 +1,7 @@
 import random
 import unittest
 
+import gen_cases
 import pcn_model as pm
 
 
@@ -13,17 +14,22 @@ class ChainTest(unittest.TestCase):
         self.rng = random.Random(7)
 
     def test_sizes(self):
-        self.assertEqual(pm.CHAIN_LEN, 1152)
-        self.assertEqual(pm.CHAIN_WORDS, 36)
-        self.assertEqual(pm.Geometry(6).chain_len, 96 * 6 + 64 * 6)
+        self.assertEqual(pm.K, 7)
+        self.assertEqual(pm.TOP.s2w, 6)
+        self.assertEqual(pm.TOP.stage2_base, 672)
+        self.assertEqual(pm.CHAIN_LEN, 1056)
+        self.assertEqual(pm.CHAIN_WORDS, 33)
+        self.assertEqual(pm.Geometry(8).chain_len, 1152)
         self.assertEqual(pm.Geometry(10).s2w, 7)
+        for k in range(6, 11):
+            self.assertEqual(pm.Geometry(k).chain_len % 32, 0, k)
 
     def test_encode_decode_words(self):
         selection = pm.random_selection(self.rng)
         chain = pm.encode_chain(pm.TOP, selection)
         self.assertEqual(pm.decode_chain(pm.TOP, chain), selection)
         words = pm.chain_to_words(pm.TOP, chain)
-        self.assertEqual(len(words), 36)
+        self.assertEqual(len(words), pm.CHAIN_WORDS)
         self.assertEqual(words[0], chain >> (pm.CHAIN_LEN - 32))
         self.assertEqual(pm.words_to_chain(pm.TOP, words), chain)
 
@@ -50,25 +56,44 @@ class ChainTest(unittest.TestCase):
         self.assertNotEqual(readback, new)
 
     def test_lane_source(self):
-        sel1 = [0] * 128
+        sel1 = [0] * 112
         sel2 = [0] * 64
-        sel1[8 * 3 + 5] = 17
-        sel2[2] = 8 * 3 + 5
-        sel1[64 + 8 * 2 + 1] = 63
-        sel2[40] = 8 * 2 + 1
+        sel1[7 * 3 + 5] = 17
+        sel2[2] = 7 * 3 + 5
+        sel1[56 + 7 * 2 + 1] = 63
+        sel2[40] = 7 * 2 + 1
         selection = pm.Selection(tuple(sel1), tuple(sel2))
         self.assertEqual(pm.lane_source(pm.TOP, selection, 2), 64 * 3 + 17)
         self.assertEqual(pm.lane_source(pm.TOP, selection, 40), 64 * 10 + 63)
 
     def test_out_of_range_select_gives_zero(self):
-        geometry = pm.Geometry(6)
-        sel1 = tuple(range(96))
+        sel1 = tuple(j % 64 for j in range(112))
         sel2 = [0] * 64
-        sel2[5] = 48
-        sel2[6] = 47
-        selection = pm.Selection(tuple(s % 64 for s in sel1), tuple(sel2))
-        self.assertIsNone(pm.lane_source(geometry, selection, 5))
-        self.assertEqual(pm.lane_source(geometry, selection, 6), 64 * 7 + 47 % 64)
+        for code in range(56, 64):
+            sel2[code - 56] = code
+            sel2[code - 24] = code
+        sel2[20] = 55
+        sel2[52] = 55
+        selection = pm.Selection(sel1, tuple(sel2))
+        for lane in list(range(8)) + list(range(32, 40)):
+            self.assertIsNone(pm.lane_source(pm.TOP, selection, lane), lane)
+        self.assertEqual(pm.lane_source(pm.TOP, selection, 20), 64 * 7 + 55)
+        self.assertEqual(pm.lane_source(pm.TOP, selection, 52), 64 * 15 + 111 % 64)
+
+        # The tile model gives 0 on those lanes even with every probe net high
+        tile = pm.TileModel()
+        tile.chain = pm.encode_chain(pm.TOP, selection)
+        tile.edge(0, 0, 0, 1)
+        for _ in range(4):
+            lanes = tile.edge((1 << pm.TILE_PROBES) - 1)
+        for lane in range(64):
+            self.assertEqual(lanes >> lane & 1, int(pm.lane_source(pm.TOP, selection, lane) is not None))
+
+    def test_unused_selects_planted(self):
+        selection = pm.with_unused_selects(self.rng, pm.random_selection(self.rng))
+        for half in range(2):
+            codes = {selection.sel2[lane] for lane in range(32 * half, 32 * half + 32)}
+            self.assertTrue(set(range(56, 64)) <= codes, half)
 
     def test_distinct_and_differing_selections(self):
         first = pm.distinct_selection(self.rng)
@@ -77,6 +102,50 @@ class ChainTest(unittest.TestCase):
         second = pm.differing_selection(self.rng, first)
         for a, b in zip(sources, pm.lane_sources(pm.TOP, second)):
             self.assertNotEqual(a, b)
+        third = pm.differing_selection(self.rng, first, second)
+        for old in (first, second):
+            for a, b in zip(pm.lane_sources(pm.TOP, old), pm.lane_sources(pm.TOP, third)):
+                self.assertNotEqual(a, b)
+
+    def test_differing_from_zero_lanes(self):
+        reference = pm.with_unused_selects(self.rng, pm.random_selection(self.rng))
+        selection = pm.differing_selection(self.rng, reference)
+        for lane, source in enumerate(pm.lane_sources(pm.TOP, reference)):
+            if source is None:
+                self.assertIsNotNone(pm.lane_source(pm.TOP, selection, lane), lane)
+
+
+class CutWordTest(unittest.TestCase):
+    def setUp(self):
+        self.rng = random.Random(13)
+        self.old = pm.encode_chain(pm.TOP, pm.random_selection(self.rng))
+        self.word = self.rng.getrandbits(32)
+
+    def test_candidates(self):
+        chains = pm.cut_word_chains(pm.TOP, self.old, self.word)
+        self.assertEqual(len(chains), 33)
+        self.assertEqual(chains[0], self.old)
+        self.assertEqual(chains[1], ((self.old << 1) | (self.word >> 31)) & pm.TOP.chain_mask)
+        self.assertEqual(pm.cut_word_bits(pm.TOP, self.old, self.word, chains[17]), 17)
+
+    def test_repeated_word_is_not_a_cut(self):
+        whole, _ = pm.shift_word(pm.TOP, self.old, self.word)
+        self.assertEqual(pm.cut_word_bits(pm.TOP, self.old, self.word, whole), 32)
+        for bits in range(1, 32):
+            twice = pm.cut_word_chains(pm.TOP, whole, self.word)[bits]
+            self.assertIsNone(pm.cut_word_bits(pm.TOP, self.old, self.word, twice), bits)
+
+    def test_registers(self):
+        registers = pm.PcnRegisters()
+        pm.power_up(registers)
+        registers.write(pm.CFG_CTRL, 0x004)
+        registers.tiles[2].chain = self.old
+        self.assertEqual(registers.cut_cfg_data(self.word, 9), pm.ERROR)
+        self.assertEqual(pm.cut_word_bits(pm.TOP, self.old, self.word, registers.tiles[2].chain), 9)
+        self.assertTrue(registers.trace_reset)
+        self.assertEqual(registers.write(pm.CFG_DATA, self.word), pm.ERROR)
+        with self.assertRaises(ValueError):
+            registers.cut_cfg_data(self.word, 33)
 
 
 class TileTest(unittest.TestCase):
@@ -106,7 +175,8 @@ class TileTest(unittest.TestCase):
         def word(selection, probe):
             value = 0
             for lane, source in enumerate(pm.lane_sources(pm.TOP, selection)):
-                value |= ((probe >> source) & 1) << lane
+                if source is not None:
+                    value |= ((probe >> source) & 1) << lane
             return value
 
         # The word for the sample registered at edge e leaves stage two after edge e + 2.
@@ -324,6 +394,28 @@ class PowerTest(unittest.TestCase):
         self.assertEqual(pm.STATE_OUTPUTS[pm.WAIT_ACK_LOW], (0, 1, 1))
         for first, second in pm.LEGAL_TRANSITIONS:
             self.assertNotEqual(first, second)
+
+
+class CaseTest(unittest.TestCase):
+    def test_map_relations(self):
+        maps = gen_cases.make_maps(2024)
+        sources = {name: [pm.lane_sources(pm.TOP, row) for row in rows] for name, rows in maps.items()}
+        for tile in range(pm.TILES):
+            for first, second in [("a", "b"), ("a", "c"), ("b", "c")]:
+                for x, y in zip(sources[first][tile], sources[second][tile]):
+                    self.assertNotEqual(x, y, (first, second, tile))
+        others = sources["a"] + sources["b"] + sources["c"]
+        for index, row in enumerate(sources["d"]):
+            for other in others + sources["d"][:index] + sources["d"][index + 1:]:
+                for x, y in zip(row, other):
+                    self.assertNotEqual(x, y, index)
+        self.assertEqual(len(set(sources["workload"][0])), 64)
+
+    def test_map_a_uses_every_unused_code(self):
+        for row in gen_cases.make_maps(2024)["a"]:
+            for half in range(2):
+                codes = set(row.sel2[32 * half:32 * half + 32])
+                self.assertTrue(set(range(56, 64)) <= codes)
 
 
 if __name__ == "__main__":
