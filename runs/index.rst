@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Timing is in ps at the slow corner for
+setup and the fast corner for hold; before the clock tree, clocks are ideal. Overflow
+and DRC are counted only after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ``tile_k8``
+     - tile, K = 8
+     - detailed placement
+     - +32.2
+     - 0
+     - -0.7
+     - not routed
+     - not routed
+     - die 79.5 x 93.2 um, 27,969 cells
+     - k_choice.rst, tile_trial_place.rst
+   * - ``tile_k7``
+     - tile, K = 7, with SLVT
+     - detailed placement
+     - +28.3
+     - 0
+     - -0.6
+     - not routed
+     - not routed
+     - die 75.6 x 88.6 um, 25,605 cells, 25.4% SLVT
+     - k_choice.rst
+   * - ``tile_k7_lvt_rvt``
+     - tile, K = 7
+     - detailed placement
+     - +24.6
+     - 0
+     - +0.8
+     - not routed
+     - not routed
+     - die 76.1 x 89.1 um, 25,492 cells
+     - tile_trial_place.rst
