@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all model cases bench mutants coverage ci ci-function early signoff clean
+.PHONY: all model cases bench mutants coverage ci ci-function tile-early clean
 
 all: ci
 
@@ -29,7 +29,7 @@ coverage:
 	$(SIGNOFF) run signoff/pcn_top.toml -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/pcn_top.coverage
 
 ci-function:
-	$(SIGNOFF) run signoff/pcn_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/pcn_top.function
+	$(SIGNOFF) run signoff/pcn_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/pcn_top.function
 
 # FLOW
 -include flow/tile.mk
@@ -38,8 +38,12 @@ ci-function:
 # OWN CHECKS
 include scripts/xsim/xsim.mk
 
+# EARLY SIGN-OFF
+tile-early: tile-gpl
+	$(SIGNOFF) run signoff/pcn_tile.toml -j $(SIGNOFF_JOBS) --early build/pcn_tile/results/asap7/pcn_tile/base/3_3_place_gp.odb --out build/signoff/pcn_tile.early
+
 # CONTINUOUS INTEGRATION
-ci: model cases ci-function
+ci: model cases ci-function tile-gpl tile-check tile-early
 
 clean:
 	rm -rf build/*
