@@ -37,6 +37,7 @@ ci-function:
 
 # OWN CHECKS
 include scripts/xsim/xsim.mk
+include scripts/scan/scan.mk
 
 # EARLY SIGN-OFF
 tile-early: tile-gpl
