@@ -7,6 +7,10 @@ if {![info exists pcn_period]} {
 if {![info exists pcn_port_drivers]} {
     set pcn_port_drivers 1
 }
+# The mode files and the view script name their mode. Read alone, this is the flow's SDC.
+if {![info exists pcn_mode]} {
+    set pcn_mode flow
+}
 
 # CLOCK
 create_clock -name trace_clk -period $pcn_period [get_ports trace_clk]
@@ -36,6 +40,13 @@ set control_input_max 500
 set lane_output_max 450
 set scan_budget [expr {$pcn_period / 2}]
 
+# Each probe pin is driven by a BUFx2_ASAP7_75t_L of the top's strip, which the
+# top keeps from resizing. The driving cell above adds only its load-dependent
+# delay, so the minimum input delay carries the rest: that buffer unloaded, with
+# a sharp input, at the fast corner and derated by 0.95, takes 8.4 ps. The top's
+# port delay and wires only add to it.
+set probe_input_min 8
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival trace_clk]
 
@@ -46,7 +57,7 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 set_input_delay {*}$outside -max $probe_input_max $probe_inputs
-set_input_delay {*}$outside -min 0 $probe_inputs
+set_input_delay {*}$outside -min $probe_input_min $probe_inputs
 set_input_delay {*}$outside -max $control_input_max $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
@@ -56,3 +67,13 @@ set_output_delay {*}$outside -max $lane_output_max $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
+
+# SCAN ENABLE IN THE FLOW
+# scan_en is static in each mode (interface specification, Ports of pcn_top),
+# and the flow leaves it free only so that shift paths get hold repair. Its
+# setup is held to the shift period of ten cycles, so that repair does not
+# build its tree for 1 GHz.
+if {$pcn_mode eq "flow"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+}

@@ -1,3 +1,6 @@
+# MODE
+set pcn_mode func
+
 # SCAN CONTROLS
 # Mission mode keeps scan enable low.
 set_case_analysis 0 [get_ports scan_en]

@@ -1,4 +1,5 @@
 # MODE
+set pcn_mode shift
 set pcn_period 10000    ;# scan shift at 100 MHz
 
 # SCAN CONTROLS

@@ -65,6 +65,18 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_CONFIG) \
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_FLOW)/post_cts.tcl
 	$(TILE_ORFS) do-4_1_cts do-4_cts
 
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG)
+	$(TILE_ORFS) do-5_1_grt
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) do-finish
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(TILE_ORFS) do-gds
+
 # CHECKS
 # check_placed.tcl fails on an unconstrained endpoint, an SDC name that matches
 # nothing, an illegal macro or an unconnected supply pin. The shift SDC is not
@@ -80,7 +92,8 @@ $(TILE_CHECKS)/gpl.ok: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC_COPIES) $(TIL
 	$(call tile_check_placed,3_3_place_gp.odb,flow)
 	touch $@
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-check tile-report
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-gds
+.PHONY: tile-check tile-report
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
@@ -91,19 +104,64 @@ tile-place: $(TILE_RESULTS)/3_place.odb
 
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+
+tile-route: $(TILE_RESULTS)/5_route.odb
+
+tile-final: $(TILE_RESULTS)/6_final.odb
+
+tile-gds: $(TILE_RESULTS)/6_final.gds
+
 tile-check: $(TILE_RESULTS)/$(TILE_CHECK_DB) $(TILE_SDC_COPIES) $(TILE_FLOW_COPIES)
 	$(call tile_check_placed,$(TILE_CHECK_DB),flow)
 	$(call tile_check_placed,$(TILE_CHECK_DB),func)
 	CHECK_DB=$(TILE_RESULTS)/$(TILE_CHECK_DB) \
 	    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_SRC)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$(basename $(TILE_CHECK_DB))
 
-TILE_REPORT_STAGES ?= 3_3_place_gp 3_place
+TILE_REPORT_STAGES ?= 3_3_place_gp 3_place 4_cts 5_1_grt 6_final
 
 tile-report: $(addprefix $(TILE_RESULTS)/,$(addsuffix .odb,$(TILE_REPORT_STAGES))) $(TILE_COMMON)/report_placed.tcl
 	for stage in $(TILE_REPORT_STAGES); do \
 	    REPORT_DB=$(TILE_RESULTS)/$$stage.odb \
 	        $(TILE_ORFS) run RUN_SCRIPT=$(TILE_COMMON)/report_placed.tcl RUN_LOG_NAME_STEM=report_$$stage || exit 1; \
 	done
+
+# VIEWS
+# Each view is written in a session of its own, the timing views one corner at
+# a time, from the flow SDC without driving cells. The abstract keeps the M6
+# bands open, which check_views.tcl proves on the written LEF.
+TILE_VIEWS := $(TILE_WORK)/views
+TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,pcn_tile.lef pcn_tile_slow.lib pcn_tile_fast.lib)
+TILE_VIEW_INPUTS := $(TILE_RESULTS)/6_final.odb $(TILE_SRC)/constraints/pcn_tile_flow.sdc $(TILE_FLOW)/write_views.tcl
+
+tile_write_view = VIEW=$(1) VIEWS_DIR=$(TILE_VIEWS) \
+    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/write_views.tcl RUN_LOG_NAME_STEM=views_$(1)
+
+$(TILE_VIEWS)/pcn_tile.lef: $(TILE_VIEW_INPUTS)
+	@mkdir -p $(@D)
+	$(call tile_write_view,abstract)
+
+$(TILE_VIEWS)/pcn_tile_%.lib: $(TILE_VIEW_INPUTS)
+	@mkdir -p $(@D)
+	$(call tile_write_view,$*)
+
+$(TILE_CHECKS)/views.ok: $(TILE_VIEW_FILES) $(TILE_FLOW)/check_views.tcl
+	@mkdir -p $(@D)
+	CHECK_LEF=$(TILE_VIEWS)/pcn_tile.lef CHECK_SLOW_LIB=$(TILE_VIEWS)/pcn_tile_slow.lib \
+	    CHECK_FAST_LIB=$(TILE_VIEWS)/pcn_tile_fast.lib \
+	    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/check_views.tcl RUN_LOG_NAME_STEM=check_views
+	touch $@
+
+# Views are not committed by default. If the project decides to, this copies
+# the checked set into views/pcn_tile/.
+TILE_VIEWS_COMMITTED ?= $(TILE_ROOT)/views/pcn_tile
+
+.PHONY: tile-views tile-views-install
+tile-views: $(TILE_CHECKS)/views.ok
+
+tile-views-install: $(TILE_CHECKS)/views.ok
+	@mkdir -p $(TILE_VIEWS_COMMITTED)
+	cp $(TILE_VIEW_FILES) $(TILE_VIEWS_COMMITTED)/
 
 # PICTURE
 TILE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
@@ -112,9 +170,16 @@ TILE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
     asap7sc7p5t_28_R_1x_220121a.lef \
     asap7sc7p5t_28_SL_1x_220121a.lef)
 TILE_PICTURE ?= $(TILE_ROOT)/runs/tile_trial_place.png
+TILE_ROUTE_PICTURE ?= $(TILE_ROOT)/runs/tile_route.png
 
-.PHONY: tile-picture
+.PHONY: tile-picture tile-route-picture
 tile-picture: $(TILE_RESULTS)/3_place.odb $(TILE_COMMON)/layout_png.py
 	$(TILE_ORFS) 3_place.odb.def
 	klayout -zz -rd def_file=$(TILE_RESULTS)/3_place.odb.def -rd lef_files="$(TILE_LEFS)" \
 	    -rd out=$(TILE_PICTURE) -r $(TILE_COMMON)/layout_png.py
+
+# From 6_final.odb, whose M6 blockages the final DEF leaves out.
+tile-route-picture: $(TILE_RESULTS)/6_final.odb $(TILE_COMMON)/layout_png.py
+	$(TILE_ORFS) 6_final.odb.def
+	klayout -zz -rd def_file=$(TILE_RESULTS)/6_final.odb.def -rd lef_files="$(TILE_LEFS)" \
+	    -rd out=$(TILE_ROUTE_PICTURE) -r $(TILE_COMMON)/layout_png.py

@@ -44,9 +44,10 @@ order and ``trace_clk`` at x = 38.03 um, the middle. Signals route on M2 to M6.
 The M6 straps are the supply pins, a VDD and a VSS strap of 0.288 um in every 5.76 um.
 Midway between two pairs lies a band of 30 M6 tracks (1.92 um) that routing blockages keep
 free of the tile's signals, so that the top can route across. The 15 bands cover 0.323 of
-the height. ``write_abstract_lef`` leaves blockages out of the LEF, so the bands stay open
-in the abstract, but only without ``-bloat_occupied_layers``. ORFS's ``generate_abstract``
-uses that option, which covers all of M6, so the tile's abstract needs its own call.
+the height. ``write_abstract_lef`` writes these blockages into the LEF as obstructions, and
+with ``-bloat_occupied_layers``, which ORFS's ``generate_abstract`` uses, it covers all of
+M6. The tile's abstract therefore needs its own call, with the blockages taken out of the
+session first (pcn_tile routing and sign-off, section Views).
 
 Results
 -------

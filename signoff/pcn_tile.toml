@@ -14,6 +14,11 @@ sdc = ["constraints/pcn_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/pcn_tile_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "reserved for a test-mode reset bypass, which the tile does not need while the top supplies its reset"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -23,9 +28,11 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 # PORT BUDGETS
 # The tile's share of the top's budgets: the top's probe budget of 0.45 ns plus its
 # buffer strip, and one top register stage on each side of the lane and control pins.
+# The probes' least delay is that of the strip's BUFx2_ASAP7_75t_L, unloaded at the
+# fast corner and derated, which the set_driving_cell model leaves out (8.4 ps).
 [[timing.port]]
 name = "probe*"
-input_ns = [0.0, 0.55]
+input_ns = [0.008, 0.55]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]

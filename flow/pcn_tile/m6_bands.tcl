@@ -42,9 +42,10 @@ proc m6_bands::bands {} {
 }
 
 # The top routes across the tile on M6 in these bands, so routing blockages
-# keep the tile's own signals out. write_abstract_lef leaves blockages out of
-# the LEF and so keeps the bands open, but only without -bloat_occupied_layers,
-# which ORFS's generate_abstract uses and which would cover all of M6.
+# keep the tile's own signals out. write_abstract_lef writes these blockages
+# into the LEF as obstructions, and with -bloat_occupied_layers, which ORFS's
+# generate_abstract uses, it covers all of M6. The tile's views are written
+# by write_views.tcl, which takes the blockages out of its session first.
 proc m6_bands::reserve {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
