@@ -1,0 +1,15 @@
+name,figure,value
+pcn_tile,bench_fixed_latency_cycles,7
+pcn_tile,bench_lane_words_per_kcycle,1000
+pcn_tile,cell_area_um2,3499.62
+pcn_tile,core_area_um2,6427.13
+pcn_tile,die_area_um2,6779.26
+pcn_tile,excepted_endpoints,0
+pcn_tile,exceptions,4
+pcn_tile,hold_slack_ns,0.004992
+pcn_tile,period_ns,1
+pcn_tile,power_mw,9.93765
+pcn_tile,setup_slack_ns,0.0379
+pcn_tile,synth_cells,25638
+pcn_tile,timed_endpoints,13516
+pcn_tile,wire_length_um,122557
