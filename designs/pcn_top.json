@@ -78,7 +78,8 @@
   "spec": "doc/interface.rst",
   "model": "model/pcn_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "pcn_tile"
   ],
   "platform": "asap7",
   "flow": {

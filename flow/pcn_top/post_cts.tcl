@@ -1,0 +1,64 @@
+# SRAM CLOCK PINS
+# Each SRAM clock pin joins the tree that now hangs from the net it was taken
+# from, at the leaf nearest to it. Clock gates are passed over: their own
+# clock pin sits on the tree above the gate.
+set block [ord::get_db_block]
+
+proc pcn_tree_nets {root} {
+    set block [ord::get_db_block]
+    set found [dict create $root 1]
+    set queue [list [$block findNet $root]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst getFirstOutput] getNet]
+            if {$output ne "NULL" && ![dict exists $found [$output getName]]} {
+                dict set found [$output getName] 1
+                lappend queue $output
+            }
+        }
+    }
+    return $found
+}
+
+foreach entry $::pcn_ram_clocks {
+    lassign $entry name pin root
+    set tree [pcn_tree_nets $root]
+    set ram_pin [[[$block findInst $name] findITerm $pin] getBBox]
+    set best ""
+    set best_distance 0
+    foreach net_name [dict keys $tree] {
+        foreach iterm [[$block findNet $net_name] getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set distance [expr {abs([$box xMin] - [$ram_pin xMin]) + abs([$box yMin] - [$ram_pin yMin])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [$iterm getNet]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 981 "No register on the tree of $root for $name/$pin."
+    }
+    [[$block findInst $name] findITerm $pin] connect $best
+}
+utl::info FLW 982 "Put [llength $::pcn_ram_clocks] SRAM clock pins back on the register tree."
+
+# TIMING REPAIR
+# Port budgets count from the mean clock arrival, so the SDC is read again once
+# the tree is built, and timing is repaired against it.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+source [file join [file dirname [info script]] connect_supplies.tcl]
+check_placement -verbose

@@ -1,0 +1,145 @@
+# SETTINGS
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+TOP_RTL_DIR ?= $(TOP_ROOT)/rtl
+TOP_WORK ?= $(TOP_ROOT)/build/pcn_top
+TOP_CORES ?= 4
+
+TOP_SRC := $(TOP_WORK)/src
+TOP_VIEWS := $(TOP_WORK)/tile_views
+TOP_RESULTS := $(TOP_WORK)/results/asap7/pcn_top/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/pcn_top/base
+TOP_CHECKS := $(TOP_WORK)/checks
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add to it.
+# DFFHQx4 has no scan twin. SDFH stays free so that repair can size scan flops.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(TOP_SRC)/flow/pcn_top/config.mk \
+    WORK_HOME=$(TOP_WORK) \
+    NUM_CORES=$(TOP_CORES) \
+    DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+# RUN-TIME COPIES
+# ORFS rebuilds on dates. Each copy is compared on every run and rewritten
+# only when its content differs, so a stage is redone only when one of its
+# inputs really changed, whichever of the two files is newer.
+TOP_RTL := pcn_pkg pcn_clock_gate pcn_sync pcn_reset_sync pcn_iso_clamp pcn_delay_ram \
+    pcn_delay_line pcn_mbist pcn_lane_out pcn_ahb_slave pcn_regs pcn_pwr_ctrl \
+    pcn_cfg_engine pcn_capture_ctrl pcn_top
+TOP_RTL_COPIES := $(patsubst %,$(TOP_SRC)/rtl/%.sv,$(TOP_RTL))
+TOP_SDC_COPIES := $(patsubst $(TOP_ROOT)/%,$(TOP_SRC)/%,$(wildcard $(TOP_ROOT)/constraints/pcn_top_*.sdc))
+TOP_FLOW_COPIES := $(patsubst $(TOP_ROOT)/%,$(TOP_SRC)/%, \
+    $(wildcard $(TOP_ROOT)/flow/pcn_top/*) \
+    $(TOP_ROOT)/flow/common/scan_swap.tcl)
+TOP_CHECK_SCRIPT := $(TOP_SRC)/scripts/check_top_floorplan.py
+TOP_CONFIG := $(TOP_SRC)/flow/pcn_top/config.mk
+TOP_FLOW := $(TOP_SRC)/flow/pcn_top
+TOP_COMMON := $(TOP_SRC)/flow/common
+
+$(TOP_SRC)/rtl/%.sv: $(TOP_RTL_DIR)/%.sv top-force
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(TOP_SRC)/%: $(TOP_ROOT)/% top-force
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+.PHONY: top-force
+top-force:
+
+# TILE VIEWS
+# The tile's own checked views win once they are installed. Until then the
+# placed tile's database gives an early abstract and timing views, and before
+# that a stub of the tile's size and budgets stands in.
+TOP_TILE_VIEWS ?= $(TOP_ROOT)/views/pcn_tile
+TOP_TILE_RESULTS ?= $(TOP_ROOT)/build/pcn_tile/results/asap7/pcn_tile/base
+TOP_TILE_CORE ?= $(TOP_ROOT)/build/pcn_tile/core_area.mk
+TOP_TILE_CORNERS := slow typical fast
+
+# The placed tile gives arcs with an ideal clock, as the top has before its
+# tree. A view from the tile's tree carries its insertion delay, which OpenSTA
+# takes off the tile's pins while the top's clocks are still ideal.
+TOP_TILE_DB ?= $(firstword $(wildcard $(addprefix $(TOP_TILE_RESULTS)/, \
+    3_place.odb 3_3_place_gp.odb)))
+
+ifneq ($(wildcard $(TOP_TILE_VIEWS)/pcn_tile.lef),)
+$(TOP_VIEWS)/pcn_tile.lef: $(wildcard $(TOP_TILE_VIEWS)/*)
+	@mkdir -p $(@D)
+	cp $(TOP_TILE_VIEWS)/pcn_tile.lef $(foreach corner,$(TOP_TILE_CORNERS),$(TOP_TILE_VIEWS)/pcn_tile_$(corner).lib) $(@D)/
+else ifneq ($(TOP_TILE_DB),)
+$(TOP_VIEWS)/pcn_tile.lef: $(TOP_TILE_DB) $(TOP_FLOW)/tile_views.tcl $(TOP_ROOT)/constraints/pcn_tile_flow.sdc
+	@mkdir -p $(@D)
+	for corner in $(TOP_TILE_CORNERS); do \
+	    TILE_DB=$(TOP_TILE_DB) TILE_SDC=$(TOP_ROOT)/constraints/pcn_tile_flow.sdc TILE_CORNER=$$corner \
+	    VIEWS_DIR=$(TOP_VIEWS) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/tile_views.tcl \
+	    RUN_LOG_NAME_STEM=0_tile_views_$$corner || exit 1; \
+	done
+else
+$(TOP_VIEWS)/pcn_tile.lef: $(TOP_FLOW)/tile_stub_views.py $(wildcard $(TOP_TILE_CORE))
+	python3 $(TOP_FLOW)/tile_stub_views.py --die-area $(TOP_TILE_CORE) --out $(TOP_VIEWS)
+endif
+
+# STAGES
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL_COPIES) $(TOP_SRC)/constraints/pcn_top_flow.sdc $(TOP_CONFIG) \
+        $(TOP_FLOW)/set_rc.tcl $(TOP_VIEWS)/pcn_tile.lef
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+
+$(TOP_WORK)/die_area.mk: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/die_area.tcl $(TOP_FLOW)/plan.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/die_area.tcl RUN_LOG_NAME_STEM=1_4_die_area
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/die_area.mk $(TOP_CONFIG) \
+        $(TOP_SDC_COPIES) $(TOP_FLOW_COPIES)
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CHECKS
+# check_top_floorplan.py holds the placed top to its floorplan targets and
+# check_supplies.tcl counts every supply pin. Both exit non-zero on a miss.
+TOP_CHECK_DB ?= 3_place.odb
+
+$(TOP_CHECKS)/floorplan.ok: $(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_FLOW_COPIES) $(TOP_CHECK_SCRIPT)
+	@mkdir -p $(@D)
+	CHECK_DB=$(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_ORFS) run \
+	    RUN_SCRIPT=$(TOP_CHECK_SCRIPT) RUN_LOG_NAME_STEM=check_top_floorplan
+	CHECK_DB=$(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_ORFS) run \
+	    RUN_SCRIPT=$(TOP_FLOW)/check_supplies.tcl RUN_LOG_NAME_STEM=check_supplies
+	touch $@
+
+# The check must also fail, with the expected misses, on a copy of the placed
+# top with four faults in its floorplan.
+$(TOP_CHECKS)/spoiled.ok: $(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_FLOW)/spoil_floorplan.tcl $(TOP_CHECK_SCRIPT)
+	@mkdir -p $(@D)
+	CHECK_DB=$(TOP_RESULTS)/$(TOP_CHECK_DB) SPOILED_DB=$(TOP_CHECKS)/spoiled.odb $(TOP_ORFS) run \
+	    RUN_SCRIPT=$(TOP_FLOW)/spoil_floorplan.tcl RUN_LOG_NAME_STEM=spoil_floorplan
+	if CHECK_DB=$(TOP_CHECKS)/spoiled.odb $(TOP_ORFS) run \
+	        RUN_SCRIPT=$(TOP_CHECK_SCRIPT) RUN_LOG_NAME_STEM=check_spoiled; then \
+	    echo "check_top_floorplan.py passed a spoiled floorplan"; exit 1; \
+	fi
+	for text in 'u_tile_5 is R0, not MX' 'channel east of u_tile_2' 'is MX, not R0 or MY' 'port probe\[0\] is 1.000 um off'; do \
+	    grep -q "MISS .*$$text" $(TOP_LOGS)/check_spoiled.log || { echo "no miss for: $$text"; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: top-views top-synth top-floorplan top-place top-check top-check-spoiled top-report
+top-views: $(TOP_VIEWS)/pcn_tile.lef
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+top-place: $(TOP_RESULTS)/3_place.odb
+
+top-check: $(TOP_CHECKS)/floorplan.ok
+
+top-check-spoiled: $(TOP_CHECKS)/spoiled.ok
+
+top-report: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_COPIES)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
