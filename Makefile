@@ -3,11 +3,11 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 6
 
 export TMPDIR := /tmp
 
-.PHONY: all model cases bench mutants coverage ci ci-function tile-early clean
+.PHONY: all model cases bench mutants coverage ci ci-function ci-flow tile-early top-early clean
 
 all: ci
 
@@ -40,11 +40,28 @@ include scripts/xsim/xsim.mk
 include scripts/scan/scan.mk
 
 # EARLY SIGN-OFF
+TILE_EARLY_DB := build/pcn_tile/results/asap7/pcn_tile/base/3_3_place_gp.odb
+TOP_EARLY_DB := build/pcn_top/results/asap7/pcn_top/base/3_3_place_gp.odb
+
 tile-early: tile-gpl
-	$(SIGNOFF) run signoff/pcn_tile.toml -j $(SIGNOFF_JOBS) --early build/pcn_tile/results/asap7/pcn_tile/base/3_3_place_gp.odb --out build/signoff/pcn_tile.early
+	$(SIGNOFF) run signoff/pcn_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_EARLY_DB) --out build/signoff/pcn_tile.early
+
+top-early: build/pcn_top/results/asap7/pcn_top/base/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/pcn_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_EARLY_DB) --out build/signoff/pcn_top.early
 
 # CONTINUOUS INTEGRATION
-ci: model cases ci-function tile-gpl tile-check tile-early
+# The function checks and the flows run side by side. The top's floorplan check runs on
+# its global placement, since the macro orientation is judged against the delay-line
+# cells around each macro.
+ci-flow:
+	$(MAKE) tile-gpl
+	$(MAKE) tile-check
+	$(MAKE) tile-early
+	$(MAKE) top-check TOP_CHECK_DB=3_3_place_gp.odb
+	$(MAKE) top-early
+
+ci: model cases
+	$(MAKE) -j 2 ci-function ci-flow
 
 clean:
 	rm -rf build/*

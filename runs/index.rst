@@ -48,3 +48,23 @@ and DRC are counted only after routing.
      - not routed
      - die 76.1 x 89.1 um, 25,492 cells
      - tile_trial_place.rst
+   * - ``tile_route``
+     - tile, K = 7
+     - GDS, sign-off
+     - +37.9
+     - 0
+     - +5.0
+     - 0
+     - 0 router violations, drc passed on 36 of 72 windows
+     - die 76.1 x 89.1 um, 27,935 cells, 54.9%
+     - tile_route.rst
+   * - ``top_trial_place``
+     - top, tiles as placed views
+     - detailed placement
+     - +193.4
+     - 0
+     - -15.7 (SRAM pins, before the tree)
+     - not routed
+     - not routed
+     - die 374.5 x 290.8 um, 22,353 cells and 5,302 taps
+     - top_trial_place.rst

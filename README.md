@@ -7,30 +7,42 @@ ASAP7. Eight hardened concentrator tiles (`pcn_tile`) sit on the switchable rail
 the always-on top (`pcn_top`) holds the AHB-Lite registers, the isolation clamps, eight
 delay-line SRAM macros and the lane output registers.
 
-![Placed tile](runs/tile_trial_place.png)
+![Placed top](runs/top_trial_place.png)
 
-The picture is the tile after detailed placement (run `tile_k7_lvt_rvt`).
+The picture is the top after detailed placement (run `top_trial_place`): the eight tiles
+as hardened blocks in two rows, the eight SRAM macros in the spine under their tiles'
+lane pins, and the probe buffer strips along the north and south edges.
 
 ## Targets and results
 
-Figures come from the runs named, at commit `79010fc` unless a row says otherwise. Rows
-marked estimate rest on a placed database with ideal clocks.
+Each figure names the run that made it; runs/index.rst lists the runs and their records.
+The function figures are from commit `79010fc`, the tile's from `95867cd` and the top's
+from the commit that adds its flow. Figures before routing have ideal clocks and are
+estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Lane words in each 1,000 trace cycles | 1000 | 1000 | bench `workload` (`make bench`) |
+| Lane words in each 1,000 trace cycles | 1000 | 1000 | bench `workload` |
 | Fixed latency, pin to lane, less the delay | at most 10 cycles | 7 | bench `workload` |
-| Tile setup at SS, 1.0 GHz, after placement | within 5% of the period (-50 ps) | +24.6 ps (estimate, ideal clocks) | `tile_k7_lvt_rvt`, runs/tile_trial_place.rst |
-| Tile hold at FF after placement | no negative slack | +0.8 ps (estimate) | `tile_k7_lvt_rvt` |
-| Placed cells a tile | nearest 26,000 (K from 6 to 10) | 25,492 at K = 7 | runs/k_choice.rst |
-| Tile starting utilization | 52% | 52.0% (50.3% after placement) | `tile_k7_lvt_rvt` |
-| SLVT share, tile | at most 25% | 0% | `tile_k7_lvt_rvt` |
 | Mutants caught, all modules | 26 of 30 | 29 of 30 | `signoff --only mutants` |
 | Mutants caught, control logic | 14 of 20 | 19 of 20 | `signoff --only mutants` |
 | RTL line and branch coverage | 90% each | 99.3% and 98.3% | `signoff --only coverage` |
+| Placed cells a tile | nearest 26,000 (K from 6 to 10) | 25,492 at K = 7 | `tile_k7_lvt_rvt` |
+| Tile setup at SS, 1.0 GHz, routed | no negative slack | +37.9 ps | `tile_route`, sign-off |
+| Tile hold at FF, routed | no negative slack | +5.0 ps | `tile_route`, sign-off |
+| Tile IR drop at the workload | 0.4% (the tile's share) | 0.30% (VDD), 0.18% (VSS) | `tile_route`, sign-off |
+| Tile power, peak workload | estimate 16 mW at 1.25 times peak | 9.9 mW at peak, typical corner | `tile_route`, sign-off |
+| SLVT share | at most 25% a level | tile 0%, top 3.8% | `tile_route`, `top_trial_place` |
+| Tile starting utilization | 52% | 52.0% | `tile_k7_lvt_rvt` |
+| Top setup at SS after placement | within 5% of the period (-50 ps) | +193.4 ps (estimate) | `top_trial_place` |
+| Top hold at FF after placement | repaired after the tree | -15.7 ps at SRAM pins (estimate) | `top_trial_place` |
+| Channels between tiles | at most 12 um | 9.9 um | `top_trial_place` |
+| Die | about 410 x 312 um | 374.5 x 290.8 um | `top_trial_place` |
 
-Not measured yet: the top's placed timing, routed timing at either level, IR drop, power,
-DRC and LVS. The sign-off command has not been run in full on either level.
+The tile's full sign-off run (`signoff run signoff/pcn_tile.toml`) passed every check
+but record, which needed runs/signoff.csv; that file is now committed. Not measured yet:
+the top's clock tree, routing, IR drop, power, DRC and LVS, flat timing across the
+hierarchy, and the top's own sign-off run.
 
 ## Status
 
@@ -43,20 +55,29 @@ Closed:
   SRAM macro's own simulation model (sim/).
 - Top-level testbench of twelve runs, all passing under the sign-off command, with
   mutants and coverage above their bars.
-- Tile constraints and flow through detailed placement, with scan chains, clock gates,
-  both corners, derates and uncertainty, meeting 1.0 GHz at the slow corner.
-- Four-state clamp and reset simulations (scripts/xsim/).
+- Constraints by level and mode, and the flows of both levels through detailed
+  placement at 1.0 GHz within 5% of the period at the slow corner.
+- The tile through clock tree, routing, GDS and its hand-off views, with a full
+  sign-off run that passed every check but record.
+- Four-state clamp and reset simulations (scripts/xsim/) and the scan shift simulation
+  of the tile's four chains (scripts/scan/).
 
 Open:
 
-- The top's flow through placement and its floorplan check.
-- Clock trees, routing, GDS and hand-off views of both levels, UPF checks, IR analysis,
-  and the full sign-off runs.
+- The top's scan stitching, clock tree, routing, GDS, IR analysis and its full sign-off
+  run. Its hold at the SRAM pins is repaired only after the tree.
+- Flat timing across the hierarchy and the top's scan shift simulation, which wait for
+  the top's routed and stitched database.
+- RTL freeze has not been declared.
 - Two surviving mutants, both above the bars. A start of BIST that does not pulse its
   fail-flag clear survives, because the bench's stuck-bit fault is the same in every run,
   so a flag left from an earlier run is never wrong. A hold register of the delays that
   loads on every cycle but the arm survives, because no port shows the value of the
   cycle before the arm write. Neither has a test yet.
+- The tile's flow SDC holds `scan_en` to a ten-cycle setup so that repair does not build
+  its tree for 1 GHz. Its reason is that the specification makes `scan_en` static in each
+  mode; no testbench assertion covers it, and sign-off's own modes hold `scan_en` by case
+  analysis instead.
 
 ## Test command
 
