@@ -607,47 +607,61 @@ the macros are on VDD.
 Estimates
 ---------
 
-No trial run has been made yet. Each figure below is an estimate until the named run is
-recorded in ``runs/``. Figures that rest on the macro model stay estimates after that,
-because the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with
-no power.
+Each figure below was an estimate of the plan. The table gives what the named run
+measured where it exists. Figures that rest on the macro model stay estimates, because
+the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with no power.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Estimate
-     - Replaced by
-   * - Placed cells a tile at K = 8
+     - Measured
+     - Run
+   * - Placed cells a tile
      - 26,000
-     - tile trial placement
+     - 25,492 at K = 7 (27,935 routed)
+     - ``tile_k7_lvt_rvt``, ``tile_route``
    * - Tile size at 52%
      - 85 x 100 um
-     - tile trial placement
+     - 76.1 x 89.1 um
+     - ``tile_k7_lvt_rvt``
    * - Top cells
      - about 15,100 (below)
-     - top trial placement
+     - 22,353 and 5,302 taps
+     - ``top_trial_place``
    * - Die size
      - 410 x 312 um
-     - top trial placement, then fixed at RTL freeze
+     - 374.5 x 290.8 um, fixed at RTL freeze
+     - ``top_trial_place``
+   * - Channels between tiles
+     - 10 um
+     - 9.9 um
+     - ``top_trial_place``
    * - Scan flop clock-to-output and setup
      - 140 ps
-     - tile trial placement timing
+     - within the routed tile's +37.9 ps of setup slack
+     - ``tile_route``
    * - OCV on the non-common clock paths
      - 30 ps
+     - not measured
      - the first top run with a clock tree
    * - Longest wire stage
      - 380 um, 320 ps
-     - top trial placement with repeaters
-   * - Tile power at 1.25 times peak
-     - 16 mW
-     - tile trial placement, with workload activity
+     - +193 ps of setup slack with ideal clocks
+     - ``top_trial_place``
+   * - Tile power at peak
+     - 12.8 mW (16 mW at 1.25 times peak)
+     - 9.9 mW at the typical corner
+     - ``tile_route``
    * - Top power at 1.25 times peak
      - 50 mW
-     - top trial placement, with workload activity
+     - not measured
+     - the top's sign-off run
    * - Macro power and timing
      - 4 mW, typical timing
      - stays an estimate
+     -
 
 The cells of the top come to about 15,100 in all:
 
@@ -659,8 +673,9 @@ The cells of the top come to about 15,100 in all:
   and synchronizers
 
 This is more than the 11,000 that the specification estimates for the top, mainly because
-of the port buffers, and puts the design near 223,000 cells rather than 219,000. The
-choice of K does not try to recover the difference.
+of the port buffers. The top's trial placement holds 22,353 cells, so with eight tiles of
+25,492 the design has about 226,000 placed cells before the clock trees, against about
+219,000 in the specification. The choice of K does not try to recover the difference.
 
 Risks
 -----

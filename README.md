@@ -86,10 +86,15 @@ Open:
 ```
 
 It installs the system packages it uses, checks that the tools are present and runs
-`make ci`: the model's unit tests, a check that the committed test cases equal the
-generator's output, `signoff run signoff/pcn_top.toml --only lock,design,bench,mutants,coverage`,
-the tile's flow through global placement with its constraint and supply checks, the
-tile's floorplan and scan check, and `signoff run --early` on the tile.
+`make ci`. That runs the model's unit tests and a check that the committed test cases
+equal the generator's output, then two streams side by side:
+
+- `signoff run signoff/pcn_top.toml --only lock,design,bench,mutants,coverage`;
+- the tile's flow through global placement, which fails on an unconstrained endpoint, a
+  constraint that matches nothing, an illegal macro or an unconnected supply pin; the
+  tile's floorplan and scan check; `signoff run --early` on the placed tile; the top's
+  flow through global placement with its floorplan and supply checks; and
+  `signoff run --early` on the placed top.
 
 ## Tools
 
