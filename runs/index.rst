@@ -50,7 +50,7 @@ and DRC are counted only after routing.
      - tile_trial_place.rst
    * - ``tile_route``
      - tile, K = 7
-     - GDS, sign-off
+     - GDS, SIGNOFF PASS
      - +37.9
      - 0
      - +5.0

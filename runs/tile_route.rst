@@ -357,3 +357,22 @@ Open items
   does, keeps it out.
 - The scan chains have not been flushed in simulation, which sign-off does not do.
 - The decks were judged on the windows that sign-off drew.
+
+Sign-off pass
+-------------
+
+After runs/signoff.csv was committed and the last pending row dropped, the whole run
+``signoff run signoff/pcn_tile.toml -j 6`` (12 minutes) gave, in its own words::
+
+    PASS  slack        30 of 30 items passed, 60 s
+    PASS  clocks       10 of 10 items passed, 259 s
+    PASS  routing      6 of 6 items passed, 332 s
+    PASS  gatesim      6 of 6 items passed, 412 s
+    PASS  ir           2 of 2 items passed, 487 s
+    PASS  drc          3 of 3 items passed, 600 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pcn_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The drc check ran the deck on 36 of the die's 72 windows, which is the command's own
+sampling. Not applicable: the tile has no macro, ASAP7 has no antenna rules, and no
+fault, goal or rebuilt view is listed for the tile.

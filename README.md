@@ -28,6 +28,7 @@ estimates.
 | Mutants caught, control logic | 14 of 20 | 19 of 20 | `signoff --only mutants` |
 | RTL line and branch coverage | 90% each | 99.3% and 98.3% | `signoff --only coverage` |
 | Placed cells a tile | nearest 26,000 (K from 6 to 10) | 25,492 at K = 7 | `tile_k7_lvt_rvt` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `tile_route`, sign-off |
 | Tile setup at SS, 1.0 GHz, routed | no negative slack | +37.9 ps | `tile_route`, sign-off |
 | Tile hold at FF, routed | no negative slack | +5.0 ps | `tile_route`, sign-off |
 | Tile IR drop at the workload | 0.4% (the tile's share) | 0.30% (VDD), 0.18% (VSS) | `tile_route`, sign-off |
@@ -39,8 +40,8 @@ estimates.
 | Channels between tiles | at most 12 um | 9.9 um | `top_trial_place` |
 | Die | about 410 x 312 um | 374.5 x 290.8 um | `top_trial_place` |
 
-The tile's full sign-off run (`signoff run signoff/pcn_tile.toml`) passed every check
-but record, which needed runs/signoff.csv; that file is now committed. Not measured yet:
+The tile is signed off: `signoff run signoff/pcn_tile.toml` gave SIGNOFF PASS on the
+routed tile at commit `5a45c5c` (runs/tile_route.rst). Not measured yet:
 the top's clock tree, routing, IR drop, power, DRC and LVS, flat timing across the
 hierarchy, and the top's own sign-off run.
 
@@ -57,8 +58,8 @@ Closed:
   mutants and coverage above their bars.
 - Constraints by level and mode, and the flows of both levels through detailed
   placement at 1.0 GHz within 5% of the period at the slow corner.
-- The tile through clock tree, routing, GDS and its hand-off views, with a full
-  sign-off run that passed every check but record.
+- The tile through clock tree, routing, GDS and its hand-off views, signed off with
+  SIGNOFF PASS.
 - Four-state clamp and reset simulations (scripts/xsim/) and the scan shift simulation
   of the tile's four chains (scripts/scan/).
 
