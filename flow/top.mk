@@ -105,12 +105,14 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 # check_supplies.tcl counts every supply pin. Both exit non-zero on a miss.
 TOP_CHECK_DB ?= 3_place.odb
 
-$(TOP_CHECKS)/floorplan.ok: $(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_FLOW_COPIES) $(TOP_CHECK_SCRIPT)
+TOP_CHECK_STAMP := $(TOP_CHECKS)/floorplan_$(basename $(TOP_CHECK_DB)).ok
+
+$(TOP_CHECK_STAMP): $(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_FLOW_COPIES) $(TOP_CHECK_SCRIPT)
 	@mkdir -p $(@D)
 	CHECK_DB=$(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_ORFS) run \
-	    RUN_SCRIPT=$(TOP_CHECK_SCRIPT) RUN_LOG_NAME_STEM=check_top_floorplan
+	    RUN_SCRIPT=$(TOP_CHECK_SCRIPT) RUN_LOG_NAME_STEM=check_top_floorplan_$(basename $(TOP_CHECK_DB))
 	CHECK_DB=$(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_ORFS) run \
-	    RUN_SCRIPT=$(TOP_FLOW)/check_supplies.tcl RUN_LOG_NAME_STEM=check_supplies
+	    RUN_SCRIPT=$(TOP_FLOW)/check_supplies.tcl RUN_LOG_NAME_STEM=check_supplies_$(basename $(TOP_CHECK_DB))
 	touch $@
 
 # The check must also fail, with the expected misses, on a copy of the placed
@@ -137,7 +139,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
-top-check: $(TOP_CHECKS)/floorplan.ok
+top-check: $(TOP_CHECK_STAMP)
 
 top-check-spoiled: $(TOP_CHECKS)/spoiled.ok
 

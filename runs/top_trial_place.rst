@@ -157,6 +157,11 @@ on each side. Rails on the spine's edge and short rows in the channels got no vi
 rows. A rail on the die edge lost its vias (``PDN-0195 Removing 10788 via(s)``), so the
 core stops two rows inside the die.
 
+**Supplies after global placement.** The floorplan check in CI reads the global
+placement, where the port buffers and the repair buffers had no supply connections yet
+(``wire1576/VDD is on open, not VDD``). The supplies are now connected and counted after
+global placement as well as after detailed placement.
+
 **Tool time.** ``report_metrics`` runs ``find_timing_paths`` from every input and had not
 ended after 10 minutes with 8,192 probe ports, so ``SKIP_REPORT_METRICS = 1`` and
 ``flow/pcn_top/report_placed.tcl`` gives the figures. ``improve_placement`` stopped on the
@@ -204,8 +209,8 @@ Not done or not checked
 - Neither IR drop, routing nor the signoff checks beyond the early ones were run. No tool
   in the flow reads ``upf/pcn_top.upf``.
 - The check scripts were seen to fail on bad input: the supply script found the 8,192
-  open strip buffer pins of an earlier run and stopped on a tie cell left at the core's
-  corner, and
+  open strip buffer pins of an earlier run, the open port buffers after global placement
+  and a tie cell left at the core's corner, and
   ``check_top_floorplan.py`` gives 1,042 misses on the copy that ``make
   top-check-spoiled`` makes, with a tile turned, a wide channel, a mirrored macro and a
   probe port 1 um off.

@@ -86,6 +86,10 @@ export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Port and repair buffers come without supply connections, so each placement
+# stage that the checks read connects and counts them.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/connect_supplies.tcl
 
 # improve_placement stops on the cells of the PD_PRB regions (DPL-0400,
