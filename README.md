@@ -66,7 +66,14 @@ Closed:
 Open:
 
 - The top's scan stitching, clock tree, routing, GDS, IR analysis and its full sign-off
-  run. Its hold at the SRAM pins is repaired only after the tree.
+  run. Its hold at the SRAM pins is repaired only after the tree. A first clock tree
+  trial balanced the registers against the tiles with chains of delay buffers and read
+  -960 ps of setup; it is not in the flow.
+- The placer spreads the 513 lane output registers along the spine instead of holding
+  them at the east end, as the floorplan intends. A placement group would fence them,
+  but check_placement stops on any group with members here.
+- The top's tile views come from the placed tile with ideal clocks; the routed tile's
+  views (build/pcn_tile/views, `make tile-views`) are not yet used by the top.
 - Flat timing across the hierarchy and the top's scan shift simulation, which wait for
   the top's routed and stitched database.
 - RTL freeze has not been declared.
