@@ -52,13 +52,14 @@ top-early: build/pcn_top/results/asap7/pcn_top/base/3_3_place_gp.odb
 # CONTINUOUS INTEGRATION
 # The function checks and the flows run side by side. The top's floorplan check runs on
 # its global placement, since the macro orientation is judged against the delay-line
-# cells around each macro.
+# cells around each macro. In CI the top reads views of the placed tile, since the
+# tile is not routed there.
 ci-flow:
 	$(MAKE) tile-gpl
 	$(MAKE) tile-check
 	$(MAKE) tile-early
-	$(MAKE) top-check TOP_CHECK_DB=3_3_place_gp.odb
-	$(MAKE) top-early
+	$(MAKE) top-check TOP_CHECK_DB=3_3_place_gp.odb TOP_TILE_SOURCE=placed
+	$(MAKE) top-early TOP_TILE_SOURCE=placed
 
 ci: model cases
 	$(MAKE) -j 2 ci-function ci-flow

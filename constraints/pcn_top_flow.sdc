@@ -18,6 +18,9 @@ if {![info exists pcn_port_drivers]} {
 if {![info exists pcn_named_crossings]} {
     set pcn_named_crossings 0
 }
+if {![info exists pcn_mode]} {
+    set pcn_mode flow
+}
 
 # TRACE CLOCK
 create_clock -name trace_clk -period $pcn_trace_period [get_ports trace_clk]
@@ -102,6 +105,15 @@ set_input_delay {*}$trace_outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$trace_outside -min 0 [get_ports scan_en]
 set_output_delay {*}$trace_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$trace_outside -min 0 [get_ports {scan_out[*]}]
+
+# scan_en is static in each mode (interface specification, Test mode), and the
+# flow leaves it free only so that shift paths get hold repair. Its setup is
+# held to the shift period of ten cycles, so that repair does not build its
+# tree for 1 GHz.
+if {$pcn_mode eq "flow"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
 
 # trace_rst_n is asynchronous. It is placed on trace_clk here only so that the
 # bounds below have a start, and it carries no budget of its own.

@@ -1,4 +1,5 @@
 # Mission mode runs both clocks at speed.
+set pcn_mode func
 set pcn_trace_period 1000
 set pcn_fabric_period 4000
 set pcn_fabric_setup_uncertainty 120

@@ -1,5 +1,6 @@
 # Scan shift runs both clock ports at 100 MHz. The fabric clock keeps the larger
 # setup uncertainty that the specification gives it in shift.
+set pcn_mode shift
 set pcn_trace_period 10000
 set pcn_fabric_period 10000
 set pcn_fabric_setup_uncertainty 300

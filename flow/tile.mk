@@ -20,8 +20,9 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 # RUN-TIME COPIES
-# ORFS rebuilds on dates. Each copy is rewritten only when its content differs,
-# so a stage is redone only when one of its inputs really changed.
+# ORFS rebuilds on dates. Each copy is compared on every run and rewritten
+# only when its content differs, so a stage is redone only when one of its
+# inputs really changed, whichever of the two files is newer.
 TILE_RTL := pcn_pkg pcn_clock_gate pcn_probe_reg pcn_stage1 pcn_stage2 pcn_select_chain pcn_tile
 TILE_RTL_COPIES := $(patsubst %,$(TILE_SRC)/rtl/%.sv,$(TILE_RTL))
 TILE_SDC_COPIES := $(patsubst $(TILE_ROOT)/%,$(TILE_SRC)/%,$(wildcard $(TILE_ROOT)/constraints/pcn_tile_*.sdc))
@@ -31,13 +32,16 @@ TILE_FLOW_COPIES := $(patsubst $(TILE_ROOT)/%,$(TILE_SRC)/%, \
     $(TILE_ROOT)/scripts/check_floorplan.tcl)
 TILE_CONFIG := $(TILE_SRC)/flow/pcn_tile/config.mk
 
-$(TILE_SRC)/rtl/%.sv: $(TILE_RTL_DIR)/%.sv
+$(TILE_SRC)/rtl/%.sv: $(TILE_RTL_DIR)/%.sv tile-force
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
 
-$(TILE_SRC)/%: $(TILE_ROOT)/%
+$(TILE_SRC)/%: $(TILE_ROOT)/% tile-force
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
+
+.PHONY: tile-force
+tile-force:
 
 # STAGES
 TILE_FLOW := $(TILE_SRC)/flow/pcn_tile
@@ -131,7 +135,7 @@ tile-report: $(addprefix $(TILE_RESULTS)/,$(addsuffix .odb,$(TILE_REPORT_STAGES)
 # a time, from the flow SDC without driving cells. The abstract keeps the M6
 # bands open, which check_views.tcl proves on the written LEF.
 TILE_VIEWS := $(TILE_WORK)/views
-TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,pcn_tile.lef pcn_tile_slow.lib pcn_tile_fast.lib)
+TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,pcn_tile.lef pcn_tile_slow.lib pcn_tile_typical.lib pcn_tile_fast.lib)
 TILE_VIEW_INPUTS := $(TILE_RESULTS)/6_final.odb $(TILE_SRC)/constraints/pcn_tile_flow.sdc $(TILE_FLOW)/write_views.tcl
 
 tile_write_view = VIEW=$(1) VIEWS_DIR=$(TILE_VIEWS) \
@@ -152,16 +156,8 @@ $(TILE_CHECKS)/views.ok: $(TILE_VIEW_FILES) $(TILE_FLOW)/check_views.tcl
 	    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/check_views.tcl RUN_LOG_NAME_STEM=check_views
 	touch $@
 
-# Views are not committed by default. If the project decides to, this copies
-# the checked set into views/pcn_tile/.
-TILE_VIEWS_COMMITTED ?= $(TILE_ROOT)/views/pcn_tile
-
-.PHONY: tile-views tile-views-install
+.PHONY: tile-views
 tile-views: $(TILE_CHECKS)/views.ok
-
-tile-views-install: $(TILE_CHECKS)/views.ok
-	@mkdir -p $(TILE_VIEWS_COMMITTED)
-	cp $(TILE_VIEW_FILES) $(TILE_VIEWS_COMMITTED)/
 
 # PICTURE
 TILE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \

@@ -3,7 +3,7 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 TOP_RTL_DIR ?= $(TOP_ROOT)/rtl
 TOP_WORK ?= $(TOP_ROOT)/build/pcn_top
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 
 TOP_SRC := $(TOP_WORK)/src
 TOP_VIEWS := $(TOP_WORK)/tile_views
@@ -31,8 +31,7 @@ TOP_RTL := pcn_pkg pcn_clock_gate pcn_sync pcn_reset_sync pcn_iso_clamp pcn_dela
 TOP_RTL_COPIES := $(patsubst %,$(TOP_SRC)/rtl/%.sv,$(TOP_RTL))
 TOP_SDC_COPIES := $(patsubst $(TOP_ROOT)/%,$(TOP_SRC)/%,$(wildcard $(TOP_ROOT)/constraints/pcn_top_*.sdc))
 TOP_FLOW_COPIES := $(patsubst $(TOP_ROOT)/%,$(TOP_SRC)/%, \
-    $(wildcard $(TOP_ROOT)/flow/pcn_top/*) \
-    $(TOP_ROOT)/flow/common/scan_swap.tcl)
+    $(wildcard $(TOP_ROOT)/flow/pcn_top/*))
 TOP_CHECK_SCRIPT := $(TOP_SRC)/scripts/check_top_floorplan.py
 TOP_CONFIG := $(TOP_SRC)/flow/pcn_top/config.mk
 TOP_FLOW := $(TOP_SRC)/flow/pcn_top
@@ -50,24 +49,26 @@ $(TOP_SRC)/%: $(TOP_ROOT)/% top-force
 top-force:
 
 # TILE VIEWS
-# The tile's own checked views win once they are installed. Until then the
-# placed tile's database gives an early abstract and timing views, and before
-# that a stub of the tile's size and budgets stands in.
-TOP_TILE_VIEWS ?= $(TOP_ROOT)/views/pcn_tile
+# TOP_TILE_SOURCE = routed (the default) takes the routed tile's checked views,
+# built by tile.mk: the abstract from 6_final.odb and one Liberty a corner,
+# each written in a session of its own. TOP_TILE_SOURCE = placed, for the
+# early runs in CI, writes views from the placed tile with ideal clocks, as the
+# top has before its tree; a stub of the tile's size and budgets stands in
+# before that.
+TOP_TILE_SOURCE ?= routed
 TOP_TILE_RESULTS ?= $(TOP_ROOT)/build/pcn_tile/results/asap7/pcn_tile/base
 TOP_TILE_CORE ?= $(TOP_ROOT)/build/pcn_tile/core_area.mk
 TOP_TILE_CORNERS := slow typical fast
-
-# The placed tile gives arcs with an ideal clock, as the top has before its
-# tree. A view from the tile's tree carries its insertion delay, which OpenSTA
-# takes off the tile's pins while the top's clocks are still ideal.
 TOP_TILE_DB ?= $(firstword $(wildcard $(addprefix $(TOP_TILE_RESULTS)/, \
     3_place.odb 3_3_place_gp.odb)))
 
-ifneq ($(wildcard $(TOP_TILE_VIEWS)/pcn_tile.lef),)
-$(TOP_VIEWS)/pcn_tile.lef: $(wildcard $(TOP_TILE_VIEWS)/*)
+ifeq ($(TOP_TILE_SOURCE),routed)
+$(TOP_VIEWS)/pcn_tile.lef: $(TILE_CHECKS)/views.ok
 	@mkdir -p $(@D)
-	cp $(TOP_TILE_VIEWS)/pcn_tile.lef $(foreach corner,$(TOP_TILE_CORNERS),$(TOP_TILE_VIEWS)/pcn_tile_$(corner).lib) $(@D)/
+	@changed=0; for file in $(TILE_VIEW_FILES); do \
+	    cmp -s $$file $(@D)/$$(basename $$file) || { cp $$file $(@D)/; changed=1; }; \
+	done; \
+	if [ $$changed = 1 ]; then touch $@; echo "tile views copied from $(TILE_VIEWS)"; fi
 else ifneq ($(TOP_TILE_DB),)
 $(TOP_VIEWS)/pcn_tile.lef: $(TOP_TILE_DB) $(TOP_FLOW)/tile_views.tcl $(TOP_ROOT)/constraints/pcn_tile_flow.sdc
 	@mkdir -p $(@D)
@@ -82,8 +83,11 @@ $(TOP_VIEWS)/pcn_tile.lef: $(TOP_FLOW)/tile_stub_views.py $(wildcard $(TOP_TILE_
 endif
 
 # STAGES
+# Every stage reads config.mk, which names scripts of later stages too, so all
+# copies are made first. A stage depends only on its own scripts. The tile's
+# LEF stands for all four views, since it is touched whenever one changes.
 $(TOP_RESULTS)/1_synth.odb: $(TOP_RTL_COPIES) $(TOP_SRC)/constraints/pcn_top_flow.sdc $(TOP_CONFIG) \
-        $(TOP_FLOW)/set_rc.tcl $(TOP_VIEWS)/pcn_tile.lef
+        $(TOP_FLOW)/set_rc.tcl $(TOP_VIEWS)/pcn_tile.lef | $(TOP_FLOW_COPIES)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 
@@ -91,14 +95,31 @@ $(TOP_WORK)/die_area.mk: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/die_area.tcl $(T
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/die_area.tcl RUN_LOG_NAME_STEM=1_4_die_area
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/die_area.mk $(TOP_CONFIG) \
-        $(TOP_SDC_COPIES) $(TOP_FLOW_COPIES)
+        $(TOP_SDC_COPIES) $(addprefix $(TOP_FLOW)/,floorplan.tcl plan.tcl supplies.tcl pdn.tcl \
+        probe_strips.tcl tile_blockages.tcl scan_swap.tcl)
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/scan_stitch.tcl \
+        $(TOP_FLOW)/connect_supplies.tcl
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/final_rc.tcl
+	$(TOP_ORFS) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) do-gds
 
 # CHECKS
 # check_top_floorplan.py holds the placed top to its floorplan targets and
@@ -116,7 +137,7 @@ $(TOP_CHECK_STAMP): $(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_FLOW_COPIES) $(TOP_CHEC
 	touch $@
 
 # The check must also fail, with the expected misses, on a copy of the placed
-# top with four faults in its floorplan.
+# top with five faults in its floorplan and chains.
 $(TOP_CHECKS)/spoiled.ok: $(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_FLOW)/spoil_floorplan.tcl $(TOP_CHECK_SCRIPT)
 	@mkdir -p $(@D)
 	CHECK_DB=$(TOP_RESULTS)/$(TOP_CHECK_DB) SPOILED_DB=$(TOP_CHECKS)/spoiled.odb $(TOP_ORFS) run \
@@ -125,23 +146,39 @@ $(TOP_CHECKS)/spoiled.ok: $(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_FLOW)/spoil_floor
 	        RUN_SCRIPT=$(TOP_CHECK_SCRIPT) RUN_LOG_NAME_STEM=check_spoiled; then \
 	    echo "check_top_floorplan.py passed a spoiled floorplan"; exit 1; \
 	fi
-	for text in 'u_tile_5 is R0, not MX' 'channel east of u_tile_2' 'is MX, not R0 or MY' 'port probe\[0\] is 1.000 um off'; do \
+	for text in 'u_tile_5 is R0, not MX' 'channel east of u_tile_2' 'is MX, not R0 or MY' 'port probe\[0\] is 1.000 um off' 'has no SI'; do \
 	    grep -q "MISS .*$$text" $(TOP_LOGS)/check_spoiled.log || { echo "no miss for: $$text"; exit 1; }; \
 	done
 	touch $@
 
-.PHONY: top-views top-synth top-floorplan top-place top-check top-check-spoiled top-report
+.PHONY: top-views top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-gds
+.PHONY: top-check top-check-spoiled top-report
 top-views: $(TOP_VIEWS)/pcn_tile.lef
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
+top-gpl: $(TOP_RESULTS)/3_3_place_gp.odb
+
 top-place: $(TOP_RESULTS)/3_place.odb
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+top-final: $(TOP_RESULTS)/6_final.odb
+
+top-gds: $(TOP_RESULTS)/6_final.gds
 
 top-check: $(TOP_CHECK_STAMP)
 
 top-check-spoiled: $(TOP_CHECKS)/spoiled.ok
 
-top-report: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_COPIES)
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+TOP_REPORT_STAGE ?= 3_place
+
+top-report: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb $(TOP_FLOW_COPIES)
+	REPORT_STAGE=$(TOP_REPORT_STAGE) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_placed.tcl \
+	    RUN_LOG_NAME_STEM=report_$(TOP_REPORT_STAGE)

@@ -198,6 +198,35 @@ for net in block.getNets():
                 miss(f"net {net.getName()} is routed on {layer.getName()}", "wire layer")
                 break
 
+# SCAN
+# Once the chains are stitched (global placement on), every scan flop has SI and
+# SE connected, every plain flop is one of the kept exceptions, and each
+# scan_out port has a driver that is not a tie cell.
+KEPT_OFF_SCAN = re.compile(r"^u_(trace_rst|fabric_rst|fabric_rst_trace|trace_flag)_sync\.sync_q\\\[|"
+                           r"^u_pwr_ctrl\.(iso|req)_q\$|\.sync_q\\\[0\\\]\\\[")
+KEPT_OFF_COUNT = 38
+scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+plain_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
+stitched = any(inst.findITerm("SI").getNet() is not None for inst in scan_flops)
+if stitched:
+    for inst in scan_flops:
+        for pin in ("SI", "SE"):
+            if inst.findITerm(pin).getNet() is None:
+                miss(f"scan flop {inst.getName()} has no {pin}", f"open {pin}")
+    for inst in plain_flops:
+        if not KEPT_OFF_SCAN.search(inst.getName()):
+            miss(f"flop {inst.getName()} is off scan and not a kept exception", "off scan")
+    if len(plain_flops) != KEPT_OFF_COUNT:
+        miss(f"{len(plain_flops)} flops off scan, not {KEPT_OFF_COUNT}")
+    for index in range(33):
+        net = block.findBTerm(f"scan_out[{index}]").getNet()
+        drivers = [it for it in net.getITerms() if it.isOutputSignal()] if net else []
+        if not drivers or drivers[0].getInst().getMaster().getName().startswith("TIE"):
+            miss(f"port scan_out[{index}] has no chain driving it", "scan_out")
+    print(f"scan: {len(scan_flops)} scan flops stitched, {len(plain_flops)} kept off scan")
+else:
+    print(f"scan: {len(scan_flops)} scan flops, not stitched yet")
+
 tile_box = tiles[0].getBBox()
 print(f"tiles {um(tile_box.xMax() - tile_box.xMin()):.3f} x {um(tile_box.yMax() - tile_box.yMin()):.3f} um, "
       f"spine {spine:.3f} um, die {um(die.xMax() - die.xMin()):.3f} x {um(die.yMax() - die.yMin()):.3f} um")

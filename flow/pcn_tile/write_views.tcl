@@ -23,9 +23,10 @@ if {$view eq "abstract"} {
 }
 
 # TIMING VIEW
-# One corner in the session. With both loaded, the fast view would get the
-# slow corner's clock-to-output.
-set libraries [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $view]
+# One corner in the session. With several loaded, the fast view would get the
+# slow corner's clock-to-output. The typical view serves the top's typical
+# corner (power and clock slew).
+set libraries [dict get {slow SLOW_LIB_FILES typical TC_NLDM_LIB_FILES fast FAST_LIB_FILES} $view]
 foreach library $::env($libraries) {
     read_liberty $library
 }

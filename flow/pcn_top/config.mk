@@ -64,7 +64,6 @@ export SYNTH_HIERARCHICAL = 0
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
-export TOP_SCAN_SWAP = $(TOP_COMMON)/scan_swap.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export POST_TAPCELL_TCL = $(TOP_FLOW)/probe_strips.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -87,9 +86,10 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Port and repair buffers come without supply connections, so each placement
-# stage that the checks read connects and counts them.
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/connect_supplies.tcl
+# The chains are stitched by location once the flops are placed. Port, scan
+# and repair buffers come without supply connections, so each stage that adds
+# cells connects and counts them.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/connect_supplies.tcl
 
 # improve_placement stops on the cells of the PD_PRB regions (DPL-0400,
@@ -104,6 +104,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/connect_supplies.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

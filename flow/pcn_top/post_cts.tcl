@@ -58,7 +58,17 @@ utl::info FLW 982 "Put [llength $::pcn_ram_clocks] SRAM clock pins back on the r
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# HOLD
+# The SRAM inputs need about 50 ps of hold at every corner. The platform bars
+# the HB delay cells with the other *xp* cells, so they are freed for hold
+# repair alone and barred again afterwards.
+set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+
 detailed_placement
 source [file join [file dirname [info script]] connect_supplies.tcl]
 check_placement -verbose

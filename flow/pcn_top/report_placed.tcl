@@ -1,9 +1,17 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+# REPORT_STAGE names any stage from 3_place on. Once the tree is built, the SDC
+# propagates the clocks and counts port budgets from their mean arrival.
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+set ::clock_tree_built [expr {$stage ni {3_3_place_gp 3_place}}]
 read_sdc [file join [file dirname [info script]] ../../constraints/pcn_top_func.sdc]
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {$stage in {5_1_grt}} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # TIMING
 # Mission mode, setup at the slow corner and hold at the fast one.
@@ -17,6 +25,14 @@ puts "\nHOLD AT FAST"
 report_checks -path_delay min -corner fast -group_path_count 3 -format end
 report_checks -path_delay min -corner fast -digits 1
 report_worst_slack -min -digits 1
+
+if {$::clock_tree_built} {
+    puts "\nCLOCKS"
+    report_clock_min_period
+    report_clock_skew -setup -digits 1
+    report_clock_skew -hold -digits 1
+    report_clock_latency -include_internal_latency -digits 1
+}
 
 puts "\nCHECKS"
 check_setup -verbose

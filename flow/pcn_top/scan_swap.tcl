@@ -1,24 +1,61 @@
-# SCAN SWAP
-# The shared swap stops on the first flop without a scan twin. The top keeps
-# such flops on purpose: the reset synchronizers, the isolation enable and
-# prb_pwr_req, each with an asynchronous clear or set (DFFASRHQNx1). The error
-# is caught here and the flops left over are held to that list.
-if {[catch {source $::env(TOP_SCAN_SWAP)} message]} {
-    if {![string match "*FLW-0911*" $message]} {
-        error $message
-    }
+# KEPT OFF SCAN
+# The reset synchronizers, the isolation enable and prb_pwr_req have an
+# asynchronous clear or set, which no scan flop has. The first stage of every
+# pcn_sync stays a plain flop, so that no chain can end on it. Instance names
+# carry escaped brackets (sync_q\[0\]\[3\]), so the patterns are regular
+# expressions on the name.
+set kept_patterns {
+    {^u_(trace_rst|fabric_rst|fabric_rst_trace|trace_flag)_sync\.sync_q\\\[}
+    {^u_pwr_ctrl\.(iso|req)_q\$}
+    {\.sync_q\\\[0\\\]\\\[}
 }
 
+proc pcn_kept_off_scan {name patterns} {
+    foreach pattern $patterns {
+        if {[regexp $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# SWAP
+# scan_replace crashes on ASAP7. Each DFFHQNx<n> is rebuilt as the SDFHx<n> of
+# its flavour under the same name and on the same nets, with SE and SI left
+# for the stitch after global placement.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set swapped 0
 set kept 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match DFF* $master]} {
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if {![string match DFF* $master_name]} {
         continue
     }
-    if {![string match DFFASRHQN* $master]} {
-        utl::error FLW 970 "[$inst getName] ($master) has no scan flop."
+    if {[pcn_kept_off_scan $name $kept_patterns]} {
+        utl::info FLW 971 "Kept off scan: $name ($master_name)."
+        incr kept
+        continue
     }
-    utl::info FLW 971 "Kept off scan: [$inst getName] ($master)."
-    incr kept
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> size flavour]} {
+        utl::error FLW 970 "$name ($master_name) has no scan flop and is not on the kept list."
+    }
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_${flavour}]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $master $name]
+    dict for {pin net} $nets {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    incr swapped
 }
-utl::info FLW 972 "$kept flops with asynchronous set or clear kept off scan."
+utl::info FLW 972 "Scan swap: $swapped flops swapped, $kept kept off scan."
+if {$kept != 38} {
+    utl::error FLW 973 "Expected 38 flops off scan (10 with asynchronous set or clear, 28 synchronizer first stages), found $kept."
+}

@@ -9,7 +9,7 @@ proc while_unfixed {inst script} {
 }
 
 # FAULTS
-# Four faults that check_top_floorplan.py must find.
+# Five faults that check_top_floorplan.py must find.
 
 # south tile turned to face north
 set tile [$block findInst u_tile_5]
@@ -49,5 +49,13 @@ foreach bpin [$bterm getBPins] {
 set bpin [odb::dbBPin_create $bterm]
 odb::dbBox_create $bpin $layer {*}$shape
 $bpin setPlacementStatus PLACED
+
+# scan flop taken off its chain
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+        [$inst findITerm SI] disconnect
+        break
+    }
+}
 
 write_db $::env(SPOILED_DB)
