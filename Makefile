@@ -38,6 +38,7 @@ ci-function:
 # OWN CHECKS
 include scripts/xsim/xsim.mk
 include scripts/scan/scan.mk
+include scripts/formal/formal.mk
 
 # EARLY SIGN-OFF
 TILE_EARLY_DB := build/pcn_tile/results/asap7/pcn_tile/base/3_3_place_gp.odb
@@ -61,7 +62,7 @@ ci-flow:
 	$(MAKE) top-check TOP_CHECK_DB=3_3_place_gp.odb TOP_TILE_SOURCE=placed
 	$(MAKE) top-early TOP_TILE_SOURCE=placed
 
-ci: model cases
+ci: model cases mutant-proofs mutant-proofs-bad
 	$(MAKE) -j 2 ci-function ci-flow
 
 clean:

@@ -68,7 +68,7 @@
       "+test=power",
       "+test=power_faults",
       "+test=bist",
-      "+test=bist_stuck +ram_stuck_tile=5 +ram_stuck_bit=17",
+      "+test=bist_stuck +ram_stuck_tile=5 +ram_stuck_bit=17 +ram_stuck_until_ns=20000",
       "+test=ahb",
       "+test=reset_trace",
       "+test=reset_fabric",

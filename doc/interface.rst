@@ -535,7 +535,9 @@ Memory BIST
 - The test is March C- on all eight macros in parallel at ``trace_clk``, with all-0
   and all-1 data: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0).
   Bit ``t`` of the fail mask is set when macro ``t`` returned a wrong word.
-  ``bist_fail`` is the OR of the mask. A run takes under 1,000 ``trace_clk`` cycles.
+  The mask covers the current run only, and a macro that returned a wrong word in
+  an earlier run but none in this one reads 0. ``bist_fail`` is the OR of the mask.
+  A run takes under 1,000 ``trace_clk`` cycles.
 - BIST and capture exclude each other through the arm and start checks above. BIST
   runs in any power state, since the macros are on VDD.
 

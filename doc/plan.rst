@@ -321,7 +321,22 @@ figures are estimates until the trial placement runs replace them (see Estimates
   buffer strips.
 
 The outline is fixed at RTL freeze from the tile trial placement at 52% and the needs of
-the top.
+the top. The RTL was frozen with the RTL of commit ``9ca280b``, the last change to rtl/,
+and the outlines below were fixed with it. Later work changes the scripts, constraints
+and tests, not the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Core (um)
+   * - ``pcn_tile``
+     - 76.086 x 89.100
+     - 73.926 x 86.940
+   * - ``pcn_top``
+     - 374.544 x 290.790
+     - 374.544 x 289.710
 
 Spine
 ~~~~~

@@ -118,8 +118,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/final_rc.tcl
 	$(TOP_ORFS) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
-	$(TOP_ORFS) do-gds
+# The tiles' layout is merged from the routed tile's GDS. The SRAM macros have
+# none, which GDS_ALLOW_EMPTY accepts.
+TOP_TILE_GDS ?= $(TOP_TILE_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_TILE_GDS)
+	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(TOP_TILE_GDS)
 
 # CHECKS
 # check_top_floorplan.py holds the placed top to its floorplan targets and

@@ -25,9 +25,11 @@ module fakeregfile_64x64 (
   // CONTENTS AND FAULT INJECTION
   // +ram_stuck_tile=T +ram_stuck_bit=B makes bit B of every word read as 0 in the macro
   // under u_delay_line_T (or u_delay_line[T] where the lines are a generate array).
+  // +ram_stuck_until_ns=N releases the bit at N ns, after which the macro reads correctly.
   initial begin
     int    stuck_tile;
     int    stuck_bit;
+    int    stuck_until_ns;
     string path;
 
     for (int word = 0; word < 64; word++) begin
@@ -45,6 +47,15 @@ module fakeregfile_64x64 (
         stuck_mask[stuck_bit] = 1'b1;
         $display("%m: bit %0d stuck at 0", stuck_bit);
       end
+    end
+
+    if (stuck_mask != '0 && $value$plusargs("ram_stuck_until_ns=%d", stuck_until_ns)) begin
+      if (stuck_until_ns < 0) begin
+        $fatal(1, "%m: ram_stuck_until_ns=%0d is negative", stuck_until_ns);
+      end
+      #(stuck_until_ns * 1ns);
+      stuck_mask = '0;
+      $display("%m: bit %0d released at %0t", stuck_bit, $realtime);
     end
   end
 
