@@ -150,55 +150,54 @@ Pins and bumps
 Bump assignment
 ~~~~~~~~~~~~~~~
 
-The bumps over the block form a grid of 8 columns and 6 rows at a 50 um pitch. In the R0
-view of ``pcn_top``, with the origin at the lower-left corner of the 410 x 312 um outline
-of the first floorplan, the columns are at x = 30 + 50i um and the rows at y = 31 + 50j um.
-Each tile then lies under two columns and two rows. Supply and ground alternate in a
-checkerboard, so each tile has two VDD_PRB and two VSS bumps. The package must assign the
-bumps as below.
+The bumps over the block form a grid of 8 columns and 6 rows at a 50 um pitch, centred on
+the die. In the R0 view of ``pcn_top``, column i (0 to 7, west to east) lies at
+x = xc + 50(i - 3.5) um and row j (0 to 5, south to north) at y = yc + 50(j - 2.5) um,
+where (xc, yc) is the centre of the die. The present outline of 374.544 x 290.790 um puts
+the columns at x = 12.272 + 50i um and the rows at y = 20.395 + 50j um. Each row of tiles
+lies under two rows of bumps and the spine under two more. Supply and ground alternate in a
+checkerboard. The package must assign the bumps as below.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
-     - y (um)
      - Band
-     - x = 30, 130, 230, 330
-     - x = 80, 180, 280, 380
+     - Columns 0, 2, 4, 6
+     - Columns 1, 3, 5, 7
    * - 5
-     - 281
      - north tiles
      - VDD_PRB
      - VSS
    * - 4
-     - 231
      - north tiles
      - VSS
      - VDD_PRB
    * - 3
-     - 181
      - spine, upper half
      - VDD
      - VSS
    * - 2
-     - 131
      - spine, lower half
      - VSS
      - VDD
    * - 1
-     - 81
      - south tiles
      - VDD_PRB
      - VSS
    * - 0
-     - 31
      - south tiles
      - VSS
      - VDD_PRB
 
-This gives 16 VDD_PRB, 8 VDD and 24 VSS bumps. The macros are placed next to the VDD bumps
-of rows 2 and 3. If the outline changes at RTL freeze, the grid keeps this pattern and
-moves with the die centre.
+This gives 16 VDD_PRB, 8 VDD and 24 VSS bumps. At the present outline the inner tiles (1, 2,
+5 and 6) lie under two columns each and the outer tiles under one, since columns 0 and 7
+stand over the end columns of the die.
+
+Each bump sits on a square pad of 24 um, about half the pitch, which is usual for
+micro-bumps at 50 um. The pad feeds the supply straps under it over its whole width. A
+larger pad would not fit, because the outer columns of the present outline lie 12.3 um
+from the west and east edges of the die.
 
 Hand-off views
 --------------

@@ -1,4 +1,4 @@
-include = "signoff/pcn_top.limits.toml"
+include = ["signoff/pcn_top.limits.toml", "signoff/pcn_top.sources.toml"]
 design = "designs/pcn_top.json"
 
 [files]

@@ -5,7 +5,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built [expr {$stage ni {3_3_place_gp 3_place}}]
-read_sdc [file join [file dirname [info script]] ../../constraints/pcn_top_func.sdc]
+set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
+read_sdc [file join [file dirname [info script]] ../../constraints/pcn_top_$mode.sdc]
 source $::env(LAYER_PARASITICS_FILE)
 if {$stage in {5_1_grt}} {
     estimate_parasitics -global_routing
