@@ -40,6 +40,7 @@ include scripts/xsim/xsim.mk
 include scripts/scan/scan.mk
 include scripts/formal/formal.mk
 include scripts/ir/ir.mk
+include scripts/checks/checks.mk
 
 # EARLY SIGN-OFF
 TILE_EARLY_DB := build/pcn_tile/results/asap7/pcn_tile/base/3_3_place_gp.odb

@@ -186,3 +186,11 @@ TOP_REPORT_STAGE ?= 3_place
 top-report: $(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb $(TOP_FLOW_COPIES)
 	REPORT_STAGE=$(TOP_REPORT_STAGE) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_placed.tcl \
 	    RUN_LOG_NAME_STEM=report_$(TOP_REPORT_STAGE)
+
+# PICTURE
+TOP_PICTURE_STAGE ?= 6_final
+TOP_PICTURE ?= $(TOP_ROOT)/runs/top_route.png
+
+.PHONY: top-picture
+top-picture: $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).odb $(TOP_FLOW)/layout_image.py
+	IMAGE_DB=$< IMAGE_PNG=$(TOP_PICTURE) openroad -python -exit -no_splash -threads 4 $(TOP_FLOW)/layout_image.py

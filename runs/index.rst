@@ -68,3 +68,33 @@ and DRC are counted only after routing.
      - not routed
      - die 374.5 x 290.8 um, 22,353 cells and 5,302 taps
      - top_trial_place.rst
+   * - ``top_cts_scan_en``
+     - top, routed tile views, 33 chains
+     - clock tree, stopped
+     - -518 (``scan_en`` at 1 GHz)
+     - -18136
+     - not repaired
+     - not routed
+     - not routed
+     - not measured
+     - top_cts.rst
+   * - ``top_cts``
+     - top, ``scan_en`` held to ten cycles in the flow
+     - clock tree and repair
+     - +36.9 (mission mode)
+     - 0
+     - +2.7
+     - not routed
+     - not routed
+     - 24,555 cells and 5,302 taps, 1,305 hold buffers, 5.6% SLVT
+     - top_cts.rst
+   * - ``top_cts_balance``
+     - top, tree with ``-balance_levels``
+     - clock tree and repair
+     - same as ``top_cts``
+     - 0
+     - same as ``top_cts``
+     - not routed
+     - not routed
+     - same as ``top_cts``
+     - top_cts.rst
