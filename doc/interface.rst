@@ -605,3 +605,6 @@ Test mode
   and top chain 32 is the ``fabric_clk`` chain. The first stage of a synchronizer is
   on no chain.
 - Clock gates take ``scan_en`` as their test enable.
+- After every change of ``scan_en``, at least ten ``trace_clk`` cycles must pass before
+  the first ``trace_clk`` or ``fabric_clk`` edge whose shift or capture result is used,
+  because the paths from ``scan_en`` are timed as ten-cycle multicycle paths.

@@ -203,8 +203,30 @@ for net in block.getNets():
 # SE connected, every plain flop is one of the kept exceptions, and each
 # scan_out port has a driver that is not a tie cell.
 KEPT_OFF_SCAN = re.compile(r"^u_(trace_rst|fabric_rst|fabric_rst_trace|trace_flag)_sync\.sync_q\\\[|"
-                           r"^u_pwr_ctrl\.(iso|req)_q\$|\.sync_q\\\[0\\\]\\\[")
-KEPT_OFF_COUNT = 38
+                           r"^u_pwr_ctrl\.(iso|req)_q\$")
+SYNC_FLOP = re.compile(r"^(.*)\.sync_q\\\[0\\\]\\\[")
+KEPT_OFF_COUNT = 22
+
+
+def first_stage(inst):
+    """A synchronizer flop whose D no flop of the same synchronizer drives."""
+    match = SYNC_FLOP.match(inst.getName())
+    if not match:
+        return False
+    net = inst.findITerm("D").getNet()
+    for _ in range(3):
+        drivers = [it.getInst() for it in net.getITerms() if it.isOutputSignal()] if net else []
+        if not drivers:
+            return True
+        driver = drivers[0]
+        if driver.getName().startswith(match.group(1) + ".sync_q"):
+            return False
+        if not re.match(r"^(INV|BUF)", driver.getMaster().getName()):
+            return True
+        net = driver.findITerm("A").getNet()
+    return True
+
+
 scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
 plain_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
 stitched = any(inst.findITerm("SI").getNet() is not None for inst in scan_flops)
@@ -214,7 +236,7 @@ if stitched:
             if inst.findITerm(pin).getNet() is None:
                 miss(f"scan flop {inst.getName()} has no {pin}", f"open {pin}")
     for inst in plain_flops:
-        if not KEPT_OFF_SCAN.search(inst.getName()):
+        if not (KEPT_OFF_SCAN.search(inst.getName()) or first_stage(inst)):
             miss(f"flop {inst.getName()} is off scan and not a kept exception", "off scan")
     if len(plain_flops) != KEPT_OFF_COUNT:
         miss(f"{len(plain_flops)} flops off scan, not {KEPT_OFF_COUNT}")

@@ -81,10 +81,13 @@ dict for {t inst} $tiles {
     }
 }
 
+# Each pin centre lies on an M4 track (offset 0.012 um), or the router may
+# find no access to it: 384 of the 513 lane pins failed so.
 proc spread_pins {names x} {
     set count [llength $names]
     set pitch [expr {floor($plan::spine_height / ($count + 1) / $plan::m4_pitch) * $plan::m4_pitch}]
     set y [expr {$plan::spine_high - ($plan::spine_height - ($count - 1) * $pitch) / 2}]
+    set y [expr {$plan::m4_offset + round(($y - $plan::m4_offset) / $plan::m4_pitch) * $plan::m4_pitch}]
     foreach name $names {
         place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size [list $plan::pin_depth 0.024]
         set y [expr {$y - $pitch}]

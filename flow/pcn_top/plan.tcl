@@ -10,6 +10,7 @@ namespace eval plan {
     variable pin_room 10.8         ;# from the lane pins' centre to the macro's pin edge
     variable x_grid 0.432          ;# sites (0.054) and M5 tracks (0.048) together
     variable m4_pitch 0.048
+    variable m4_offset 0.012       ;# first horizontal M4 track
     variable bump_pitch 50.0
     variable pin_depth 0.24
 }

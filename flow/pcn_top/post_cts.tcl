@@ -1,7 +1,9 @@
 # SRAM CLOCK PINS
 # Each SRAM clock pin joins the tree that now hangs from the net it was taken
 # from, at the leaf nearest to it. Clock gates are passed over: their own
-# clock pin sits on the tree above the gate.
+# clock pin sits on the tree above the gate. A macro clock pin loads 25 fF,
+# which took a leaf's slew to about 100 ps, so each pin gets a clock buffer of
+# its own beside it, driven from that leaf.
 set block [ord::get_db_block]
 
 proc pcn_tree_nets {root} {
@@ -48,7 +50,18 @@ foreach entry $::pcn_ram_clocks {
     if {$best eq ""} {
         utl::error FLW 981 "No register on the tree of $root for $name/$pin."
     }
-    [[$block findInst $name] findITerm $pin] connect $best
+    set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+    set buffer [odb::dbInst_create $block $master [string map {. _ "\\" "" [ _ ] ""} $name]_${pin}_buffer]
+    set gap [expr {2 * [$block getDbUnitsPerMicron]}]
+    set east_edge [expr {[$ram_pin xMin] > [[[$block findInst $name] getBBox] xMin]}]
+    set x [expr {$east_edge ? [$ram_pin xMax] + $gap : [$ram_pin xMin] - $gap - [$master getWidth]}]
+    $buffer setLocation $x [$ram_pin yMin]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block [$buffer getName]_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $leaf
+    [[$block findInst $name] findITerm $pin] connect $leaf
 }
 utl::info FLW 982 "Put [llength $::pcn_ram_clocks] SRAM clock pins back on the register tree."
 

@@ -168,6 +168,18 @@ proc pcn_order {flops} {
 # port buffer.
 proc pcn_stitch {members source port report chain} {
     set buffer_input [pcn_output_buffer $port]
+
+    # A chain ends on a flop with a synchronous reset where it has one, so
+    # that scan_out is known once the resets have been applied.
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        if {[string match {*$_SDFF*} [[lindex $members $index] getName]]} {
+            set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+            break
+        }
+    }
+    if {[llength $members] && $index < 0} {
+        utl::warn FLW 998 "$port ends on a flop without a reset."
+    }
     set previous $source
     foreach inst $members {
         [$inst findITerm SI] connect $previous

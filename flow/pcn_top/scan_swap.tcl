@@ -1,13 +1,10 @@
 # KEPT OFF SCAN
 # The reset synchronizers, the isolation enable and prb_pwr_req have an
-# asynchronous clear or set, which no scan flop has. The first stage of every
-# pcn_sync stays a plain flop, so that no chain can end on it. Instance names
-# carry escaped brackets (sync_q\[0\]\[3\]), so the patterns are regular
-# expressions on the name.
+# asynchronous clear or set, which no scan flop has. Instance names carry
+# escaped brackets (sync_q\[0\]\[3\]), so the patterns are regular expressions.
 set kept_patterns {
     {^u_(trace_rst|fabric_rst|fabric_rst_trace|trace_flag)_sync\.sync_q\\\[}
     {^u_pwr_ctrl\.(iso|req)_q\$}
-    {\.sync_q\\\[0\\\]\\\[}
 }
 
 proc pcn_kept_off_scan {name patterns} {
@@ -17,6 +14,36 @@ proc pcn_kept_off_scan {name patterns} {
         }
     }
     return 0
+}
+
+# The first stage of every pcn_sync stays a plain flop, so that no chain can
+# end on it. Synthesis names all stages of one synchronizer sync_q[0][i], so a
+# first stage is told apart by its D input, which no flop of the same
+# synchronizer drives, directly or through an inverter or buffer.
+proc pcn_first_stage {inst} {
+    if {![regexp {^(.*)\.sync_q\\\[0\\\]\\\[} [$inst getName] -> prefix]} {
+        return 0
+    }
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 1
+        }
+        if {[string match "${prefix}.sync_q*" [$driver getName]]} {
+            return 0
+        }
+        if {![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
 }
 
 # SWAP
@@ -33,7 +60,7 @@ foreach inst [$block getInsts] {
     if {![string match DFF* $master_name]} {
         continue
     }
-    if {[pcn_kept_off_scan $name $kept_patterns]} {
+    if {[pcn_kept_off_scan $name $kept_patterns] || [pcn_first_stage $inst]} {
         utl::info FLW 971 "Kept off scan: $name ($master_name)."
         incr kept
         continue
@@ -56,6 +83,6 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 utl::info FLW 972 "Scan swap: $swapped flops swapped, $kept kept off scan."
-if {$kept != 38} {
-    utl::error FLW 973 "Expected 38 flops off scan (10 with asynchronous set or clear, 28 synchronizer first stages), found $kept."
+if {$kept != 22} {
+    utl::error FLW 973 "Expected 22 flops off scan (10 with asynchronous set or clear, 12 synchronizer first stages), found $kept."
 }

@@ -6,6 +6,7 @@ module pcn_top_scan_tb;
   // TIMING
   localparam realtime SHIFT_HALF = 5.0;  // both clocks at 100 MHz in shift
   localparam int RESET_CYCLES = 8;
+  localparam int ENABLE_SETTLE = 10;     // trace_clk cycles after a change of scan_en
   localparam int CHAINS = 33;
   localparam int MAX_CYCLES = 65536;
 
@@ -84,12 +85,43 @@ module pcn_top_scan_tb;
     end
   end
 
+  // SCAN ENABLE SETTLING
+  // The top and tile flows time the paths from scan_en with a ten-cycle multicycle setup. An
+  // edge of either clock whose shift result is checked must therefore come at least ten
+  // cycles after the last change of scan_en, and every such edge is held to that here.
+  realtime enable_changed_at = 0.0;
+  bit      relied = 1'b0;    // the edges now shift checked data
+  int      enable_early = 0;
+
+  always @(scan_en) begin
+    enable_changed_at = $realtime;
+  end
+
+  function automatic void check_enable_settled(string clock);
+    if (relied && $realtime - enable_changed_at < ENABLE_SETTLE * 2 * SHIFT_HALF) begin
+      enable_early++;
+      if (enable_early <= 5) begin
+        $display("ERROR %0.1f ns: checked %s edge %0.1f ns after scan_en changed, %0d cycles needed",
+                 $realtime, clock, $realtime - enable_changed_at, ENABLE_SETTLE);
+      end
+    end
+  endfunction
+
+  always @(posedge trace_clk) begin
+    check_enable_settled("trace_clk");
+  end
+
+  always @(posedge fabric_clk) begin
+    check_enable_settled("fabric_clk");
+  end
+
   // RUN SETTINGS
   logic [CHAINS-1:0] pattern [MAX_CYCLES];
   string             pattern_file;
   string             trace_file;
   int                cycles;
   int                ack;
+  int                enable_lead;
   int                trace;
 
   initial begin
@@ -98,6 +130,9 @@ module pcn_top_scan_tb;
         || cycles > MAX_CYCLES) begin
       $display("ERROR the bench needs +pattern, +trace, +cycles (at most %0d) and +ack", MAX_CYCLES);
       $finish;
+    end
+    if (!$value$plusargs("enable_lead=%d", enable_lead)) begin
+      enable_lead = ENABLE_SETTLE;
     end
     $readmemb(pattern_file, pattern, 0, cycles - 1);
     trace = $fopen(trace_file, "w");
@@ -126,16 +161,20 @@ module pcn_top_scan_tb;
     @(negedge trace_clk);
 
     // SHIFT
-    // Line n of the trace holds prb_pwr_req and scan_out after n shift edges.
+    // The edges of the first enable_lead cycles shift unchecked data. Line n of the trace
+    // holds prb_pwr_req and scan_out after n checked shift edges.
     scan_en = 1'b1;
+    repeat (enable_lead) @(negedge trace_clk);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       $fdisplay(trace, "%b %b", prb_pwr_req, scan_out);
       scan_in = pattern[cycle];
+      relied = 1'b1;
       @(negedge trace_clk);
     end
     $fdisplay(trace, "%b %b", prb_pwr_req, scan_out);
     $fclose(trace);
     $display("REQ_LOW %0d", req_low_events);
+    $display("ENABLE_EARLY %0d", enable_early);
     $display("DONE %0d shift cycles", cycles);
     $finish;
   end

@@ -17,15 +17,21 @@ SCAN_SIM = $(PYTHON) $(SCAN_DIR)/scan_sim.py \
 tile-scan-sim:
 	$(SCAN_SIM) --design tile
 
-# This stops with exit 2 until the top's flow stitches its chains.
 top-scan-sim:
 	$(SCAN_SIM) --design top
 
 # SEEN TO FAIL
-# Each mutant is a copy of the tile netlist with one chain broken, and must end in exit 1.
+# Each mutant is a copy of a netlist with one chain broken, and each lead run raises scan_en
+# nine trace_clk cycles before the first checked edge. Every one must end in exit 1.
 scan-sim-mutants:
 	@for mutant in short broken enable; do \
 	    $(SCAN_SIM) --design tile --mutant $$mutant; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "FAIL scan mutant $$mutant gave exit $$status, expected 1"; exit 1; fi; \
 	done
-	@echo "PASS scan mutants: every mutant was caught"
+	@$(SCAN_SIM) --design top --mutant top_broken; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "FAIL scan mutant top_broken gave exit $$status, expected 1"; exit 1; fi
+	@for design in tile top; do \
+	    $(SCAN_SIM) --design $$design --enable-lead 9; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "FAIL $$design lead run gave exit $$status, expected 1"; exit 1; fi; \
+	done
+	@echo "PASS scan mutants: every mutant and lead run was caught"

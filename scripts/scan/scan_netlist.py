@@ -377,6 +377,23 @@ def trace_clock(netlist, net, cache):
     return result
 
 
+def driving_flop(netlist, net):
+    """Follows a net back through buffers and inverters. Returns the flop that drives it, or None."""
+    for _ in range(SEARCH_LIMIT):
+        if net is None:
+            return None
+        source = netlist.driver(net)
+        if not isinstance(source[0], Instance):
+            return None
+        instance, pin = source
+        if FLOP.match(instance.master) and pin in ("Q", "QN"):
+            return instance
+        if not (BUFFER.match(instance.master) or INVERTER.match(instance.master)):
+            return None
+        net = instance.pins[single_input(instance, netlist)]
+    return None
+
+
 def trace_enable(netlist, net, cache):
     """Follows a scan enable pin back through buffers. Returns (source, inverted)."""
     start = netlist.net(net)

@@ -6,7 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from scan_netlist import (FLOP, LATCH, SCAN_FLOP, Netlist, NetlistError, model_pins,
+from scan_netlist import (FLOP, LATCH, SCAN_FLOP, Netlist, NetlistError, driving_flop, model_pins,
                           trace_chain, trace_clock, trace_enable)
 
 REPO = Path(__file__).resolve().parents[2]
@@ -28,29 +28,39 @@ NOT_RUN = 2
 # predecessor's new value. The simulation copy of a netlist delays every flop output by this.
 FLOP_DELAY = "0.01"
 
+# A marker, the chain number and a fill that has every transition. A pattern needs to be
+# only this long, since every flop passes every bit of it on the way out.
 MARKER = "1111100"
 FILL = "0011"
+PATTERN_LENGTH = 96
+LEAD_CYCLES = 16
 
 # DESIGNS
+# Flop names are matched without the escapes that the flow leaves before their brackets.
+# Each group kept off scan must hold exactly this many flops, and each of them must stay a
+# plain flop. Synthesis flattens the stages of a pcn_sync into one vector (sync_q[0][i] is
+# stage i / WIDTH), so its first stages are found by connection: a flop of a synchronizer
+# whose D does not come from another flop of the same synchronizer.
 TILE = {
     "bench": "pcn_tile_scan_tb",
     "chains": 4,
     "clock": lambda chain: "trace_clk",
     "kept_off": {},
-    "first_stage": None,
+    "synchronizers": None,
 }
+
+RESET_SYNCHRONIZERS = r"^u_(trace_rst|fabric_rst|fabric_rst_trace|trace_flag)_sync\.sync_q\["
 
 TOP = {
     "bench": "pcn_top_scan_tb",
     "chains": 33,
     "clock": lambda chain: "trace_clk" if chain < 32 else "fabric_clk",
     "kept_off": {
-        "reset synchronizers": r"^u_(trace_rst|fabric_rst|fabric_rst_trace|trace_flag)_sync\.sync_q\[",
-        "isolation enable": r"^u_pwr_ctrl\.iso_q\b",
-        "prb_pwr_req flop": r"^u_pwr_ctrl\.req_q\b",
-        "synchronizer first stages": r"\.sync_q\[0\]\[",
+        "reset synchronizers": (RESET_SYNCHRONIZERS, 8),
+        "isolation enable": (r"^u_pwr_ctrl\.iso_q\b", 1),
+        "prb_pwr_req flop": (r"^u_pwr_ctrl\.req_q\b", 1),
     },
-    "first_stage": r"\.sync_q\[0\]",
+    "synchronizers": (r"^(?P<owner>.+)\.sync_q\[", RESET_SYNCHRONIZERS, 12),
 }
 
 
@@ -62,12 +72,37 @@ def say(line=""):
     print(line, flush=True)
 
 
+def bare(name):
+    return name.replace("\\", "")
+
+
 # NETLISTS
 def newest_database(results):
     for name in STAGES:
         if (results / name).is_file():
             return results / name
     raise CannotRun(f"no database under {results} (looked for {', '.join(STAGES)})")
+
+
+# The flows may rewrite their databases while this runs, so each is copied first and
+# read from the copy. A copy whose source changed during the copy is refused.
+def copy_database(database, work):
+    database = Path(database)
+    if not database.is_file():
+        raise CannotRun(f"database {database} not found")
+    target = work / "db" / database.name
+    target.parent.mkdir(parents=True, exist_ok=True)
+    before = database.stat()
+    if target.is_file() and target.stat().st_size == before.st_size \
+            and target.stat().st_mtime == before.st_mtime:
+        return target
+    shutil.copy2(database, target)
+    after = database.stat()
+    if (after.st_size, after.st_mtime) != (before.st_size, before.st_mtime):
+        target.unlink()
+        raise CannotRun(f"{database} changed while it was copied")
+    say(f"copied {database} to {target}")
+    return target
 
 
 def write_netlist(database, target):
@@ -156,7 +191,7 @@ def simulation_copy(netlist, target):
 # CHAIN CHECKS
 def check_chains(netlist, design, tile_chains=None, tile_clock=None):
     """Traces every chain of the netlist and applies the structural rules. Returns the
-    chains found and the list of problems."""
+    chains found, the list of problems and the flops kept off scan."""
     problems = []
     count = design["chains"]
     for port in ("scan_in", "scan_out"):
@@ -191,18 +226,33 @@ def check_chains(netlist, design, tile_chains=None, tile_clock=None):
     latches = [instance.name for instance in netlist.instances.values() if LATCH.match(instance.master)]
     if latches:
         problems.append(f"{len(latches)} latches, which the trace does not handle: {', '.join(latches[:5])}")
+    groups = {label: ([flop for flop in flops if re.search(pattern, bare(flop.name))], count)
+              for label, (pattern, count) in design["kept_off"].items()}
+    first_stages = set()
+    later_names = set()
+    if design["synchronizers"]:
+        first, later = synchronizer_stages(netlist, flops, *design["synchronizers"][:2])
+        groups["synchronizer first stages"] = (first, design["synchronizers"][2])
+        first_stages = {flop.name for flop in first}
+        later_names = {flop.name for flop in later}
+        off = [flop.name for flop in later if flop.name not in members]
+        if off:
+            problems.append(f"{len(off)} of {len(later)} later synchronizer stages are on no chain, though only "
+                            f"first stages may be kept off: {', '.join(sorted(bare(name) for name in off)[:8])}")
     kept_off = set()
-    for label, pattern in design["kept_off"].items():
-        matched = [flop.name for flop in flops if re.search(pattern, flop.name)]
-        if not matched:
-            problems.append(f"no flop matches the {label} ({pattern}), so the list of exceptions is out of date")
-        for name in matched:
-            kept_off.add(name)
-            if name in members:
-                problems.append(f"{name} ({label}) must be on no chain but is on chain {members[name][0]}")
-    missing = [flop.name for flop in flops if flop.name not in members and flop.name not in kept_off]
+    for label, (matched, count) in groups.items():
+        if len(matched) != count:
+            problems.append(f"{len(matched)} flops found for the {label}, {count} expected")
+        for flop in matched:
+            kept_off.add(flop.name)
+            if flop.name in members:
+                problems.append(f"{flop.name} ({label}) must be on no chain but is on chain {members[flop.name][0]}")
+            elif SCAN_FLOP.match(flop.master):
+                problems.append(f"{flop.name} ({label}) must stay a plain flop but is {flop.master}")
+    missing = [flop.name for flop in flops if flop.name not in members and flop.name not in kept_off
+               and flop.name not in later_names]
     if missing:
-        problems.append(f"{len(missing)} flops on no chain: {', '.join(sorted(missing)[:8])}")
+        problems.append(f"{len(missing)} flops on no chain and not kept off: {', '.join(sorted(missing)[:8])}")
     for name, found in members.items():
         if len(found) > 1:
             problems.append(f"{name} is on chains {found}")
@@ -243,8 +293,8 @@ def check_chains(netlist, design, tile_chains=None, tile_clock=None):
         if last is None:
             problems.append(f"chain {index}: no stages")
             continue
-        if design["first_stage"] and last.kind == "flop" and re.search(design["first_stage"], last.name):
-            problems.append(f"chain {index}: ends on the synchronizer first stage {last.name}")
+        if last.kind == "flop" and last.name in first_stages:
+            problems.append(f"chain {index}: ends on the synchronizer first stage {bare(last.name)}")
         if tile_chains is None:
             continue
         tiles = [stage for stage in chain["stages"] if stage.kind == "tile"]
@@ -261,7 +311,25 @@ def check_chains(netlist, design, tile_chains=None, tile_clock=None):
                 chain["clamp"] = gates[0]
         elif tiles:
             problems.append(f"chain {index}: passes a tile, but it is the fabric_clk chain")
-    return chains, problems
+    return chains, problems, kept_off
+
+
+def synchronizer_stages(netlist, flops, pattern, excluded):
+    """Splits the flops of every data synchronizer into first and later stages."""
+    owners = {}
+    for flop in flops:
+        name = bare(flop.name)
+        found = re.match(pattern, name)
+        if found and not re.search(excluded, name):
+            owners.setdefault(found.group("owner"), set()).add(flop.name)
+    first = []
+    later = []
+    for members in owners.values():
+        for name in sorted(members):
+            flop = netlist.instances[name]
+            source = driving_flop(netlist, flop.pins.get("D"))
+            (later if source is not None and source.name in members else first).append(flop)
+    return first, later
 
 
 def chain_table(design, chains, label):
@@ -393,21 +461,26 @@ def check_clamped(design, chains, outputs):
 
 
 # MUTANTS
+# Each mutant is a copy of one netlist with one chain broken, and must fail. Tile mutants
+# work on tile chain 1, the top mutant on a top flop of top chain 1.
+MUTANTS = {"short": "tile", "broken": "tile", "enable": "tile", "top_broken": "top"}
+
+
 def mutate(netlist, chains, kind, target):
-    """Writes a copy of the netlist with one chain broken, as a check that must fail."""
-    stages = chains[1]["stages"]
-    victim = stages[len(stages) // 2].instance
+    stages = [stage for stage in chains[1]["stages"] if stage.kind == "flop"]
+    middle = len(stages) // 2
+    victim = stages[middle].instance
     text = netlist.text
     if kind == "short":
-        skipped = stages[len(stages) // 2 - 1].instance
+        skipped = stages[middle - 1].instance
         start, end = skipped.spans["SI"]
         replacement = text[start:end] + " "
         start, end = victim.spans["SI"]
         say(f"mutant short: SI of {victim.name} moved onto the SI net of {skipped.name}")
-    elif kind == "broken":
+    elif kind in ("broken", "top_broken"):
         start, end = victim.spans["SI"]
         replacement = "1'b0"
-        say(f"mutant broken: SI of {victim.name} tied low")
+        say(f"mutant {kind}: SI of {victim.name} tied low")
     else:
         start, end = victim.spans["SE"]
         replacement = "1'b0"
@@ -425,43 +498,69 @@ def read_netlist(path, module, pins):
         raise CannotRun(f"cannot read {path}: {problem}")
 
 
+def enable_settling(output, name):
+    found = re.search(r"ENABLE_EARLY (\d+)", output)
+    if found is None:
+        raise CannotRun(f"the {name} run gave no count of edges checked too soon after scan_en changed")
+    early = int(found.group(1))
+    if early:
+        for line in output.splitlines():
+            if line.startswith("ERROR"):
+                say(f"  {line}")
+        say(f"FAIL scan_en settling ({name}): {early} checked edges came less than ten trace_clk cycles "
+            "after scan_en changed")
+        return 1
+    say(f"PASS scan_en settling ({name}): every checked edge came ten trace_clk cycles or more after scan_en changed")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain.")
     parser.add_argument("--design", choices=("tile", "top"), default="tile")
     parser.add_argument("--tile-db", help="tile database (default: the newest of the tile flow)")
     parser.add_argument("--top-db", help="top database (default: the newest of the top flow)")
-    parser.add_argument("--mutant", choices=("short", "broken", "enable"), help="check a broken copy of the tile netlist")
+    parser.add_argument("--mutant", choices=sorted(MUTANTS), help="check a copy of a netlist with one chain broken")
+    parser.add_argument("--enable-lead", type=int,
+                        help="trace_clk cycles from raising scan_en to the first checked edge (default: the bench's 10)")
     args = parser.parse_args()
-    if args.mutant and args.design != "tile":
-        raise CannotRun("mutants are made of the tile netlist only")
+    if args.mutant and MUTANTS[args.mutant] != args.design:
+        raise CannotRun(f"mutant {args.mutant} is made of the {MUTANTS[args.mutant]} netlist, not the {args.design}")
 
     design = TOP if args.design == "top" else TILE
-    work = BUILD / (f"mutant_{args.mutant}" if args.mutant else args.design)
+    if args.mutant:
+        name = f"mutant_{args.mutant}"
+    elif args.enable_lead is not None:
+        name = f"{args.design}_lead_{args.enable_lead}"
+    else:
+        name = args.design
+    work = BUILD / name
     work.mkdir(parents=True, exist_ok=True)
 
     # NETLISTS
     tile_database = Path(args.tile_db) if args.tile_db else newest_database(TILE_RESULTS)
-    tile_path = write_netlist(tile_database, work / "pcn_tile.v")
+    tile_path = write_netlist(copy_database(tile_database, work), work / "pcn_tile.v")
     netlists = [tile_path]
     if args.design == "top":
         top_database = Path(args.top_db) if args.top_db else newest_database(TOP_RESULTS)
-        top_path = write_netlist(top_database, work / "pcn_top.v")
+        top_path = write_netlist(copy_database(top_database, work), work / "pcn_top.v")
         netlists.append(top_path)
     libraries, pins = kit_models(netlists, work)
 
     # TILE CHAINS
     tile = read_netlist(tile_path, "pcn_tile", pins)
-    tile_chains, tile_problems = check_chains(tile, TILE)
-    if args.mutant:
+    tile_chains, tile_problems, _ = check_chains(tile, TILE)
+    if args.mutant and args.design == "tile":
         if len(tile_chains) != TILE["chains"] or tile_problems:
             raise CannotRun("the tile netlist must pass before a mutant is made of it")
         mutant_path = mutate(tile, tile_chains, args.mutant, work / "pcn_tile_mutant.v")
         tile = read_netlist(mutant_path, "pcn_tile", pins)
-        tile_chains, tile_problems = check_chains(tile, TILE)
+        tile_chains, tile_problems, _ = check_chains(tile, TILE)
 
+    # A lead run is decided by the scan_en settling check alone.
+    verdict = "FAIL" if args.enable_lead is None else "NOTE, not counted in a lead run,"
     failures = len(tile_problems)
     for problem in tile_problems:
-        say(f"FAIL tile structure: {problem}")
+        say(f"{verdict} tile structure: {problem}")
     lengths = [tile_chains[index]["length"] for index in sorted(tile_chains)]
     say(f"tile: {len(tile_chains)} of {TILE['chains']} chains traced, {len(tile.flops())} flops, lengths {lengths}")
     report = chain_table(TILE, tile_chains, f"pcn_tile ({tile.path})")
@@ -485,12 +584,30 @@ def main():
         if len(tile_chains) != TILE["chains"] or len(clocks) != 1:
             raise CannotRun("the tile's chains must trace, on one clock, before the top's can")
         segments = {index: (chain["length"], chain["parity"]) for index, chain in tile_chains.items()}
-        chains, problems = check_chains(top, TOP, segments, next(iter(clocks)))
+        tile_clock = next(iter(clocks))
+        chains, problems, kept_off = check_chains(top, TOP, segments, tile_clock)
+
+        # A problem of the top netlist itself is shown but not counted in a mutant run, so
+        # that only what the mutation broke can make the run fail.
+        if args.mutant:
+            if len(chains) != TOP["chains"]:
+                raise CannotRun("every chain of the top netlist must trace before a mutant is made of it")
+            before = set(problems)
+            mutant_path = mutate(top, chains, args.mutant, work / "pcn_top_mutant.v")
+            top = read_netlist(mutant_path, "pcn_top", pins)
+            chains, problems, kept_off = check_chains(top, TOP, segments, tile_clock)
+            for problem in sorted(before & set(problems)):
+                say(f"NOTE top structure, present before the mutation and not counted: {problem}")
+            problems = [problem for problem in problems if problem not in before]
         for problem in problems:
-            say(f"FAIL top structure: {problem}")
+            say(f"{verdict} top structure: {problem}")
         failures += len(problems)
-        say(f"top: {len(chains)} of {TOP['chains']} chains traced, {len(top.flops())} flops in the top netlist")
+        top_flops = top.flops()
+        scan_flops = sum(1 for flop in top_flops if SCAN_FLOP.match(flop.master))
+        say(f"top: {len(chains)} of {TOP['chains']} chains traced, {len(top_flops)} flops in the top netlist, "
+            f"{scan_flops} of them scan flops, {len(kept_off)} kept off scan")
         report += [""] + chain_table(TOP, chains, f"pcn_top ({top.path})")
+        report += ["", f"kept off scan ({len(kept_off)} flops)"] + sorted(bare(name) for name in kept_off)
 
     (work / "chains.rpt").write_text("\n".join(report) + "\n")
     for line in report:
@@ -504,12 +621,21 @@ def main():
         libraries.append(MACRO_MODEL)
     image = compile_bench(design, [HERE / f"{design['bench']}.sv"] + simulated, libraries, work)
 
+    patterns = [chain_pattern(index, PATTERN_LENGTH) for index in range(design["chains"])]
+    ack = ["+ack=1"] if top is not None else []
+
+    # A few cycles are enough for a lead run.
+    if args.enable_lead is not None:
+        lead = [f"+enable_lead={args.enable_lead}"]
+        samples, output = run_bench(image, work, "lead", patterns, LEAD_CYCLES, ack + lead)
+        say(f"lead run: scan_en raised {args.enable_lead} trace_clk cycles before the first checked edge, "
+            "and only the scan_en settling check is made")
+        return FAILED if enable_settling(output, "lead") else PASSED
+
     longest = max([chain["length"] for chain in chains.values()] or [0])
-    pattern_length = longest + 64
-    patterns = [chain_pattern(index, pattern_length) for index in range(design["chains"])]
-    cycles = longest + pattern_length + 2
-    extra = ["+ack=1"] if top is not None else []
-    samples, output = run_bench(image, work, "shift", patterns, cycles, extra)
+    cycles = longest + PATTERN_LENGTH + 2
+    samples, output = run_bench(image, work, "shift", patterns, cycles, ack)
+    failures += enable_settling(output, "shift")
     failures += check_shift(design, chains, patterns, [sample.split()[-1] for sample in samples])
 
     # CLAMPS AND SUPPLY REQUEST
@@ -526,6 +652,7 @@ def main():
 
         after = max([chain["clamp"].stages_after for chain in chains.values() if "clamp" in chain] or [0])
         samples, output = run_bench(image, work, "clamped", patterns, after + 64, ["+ack=0"])
+        failures += enable_settling(output, "clamped")
         failures += check_clamped(design, chains, [sample.split()[-1] for sample in samples])
 
     say("")

@@ -17,8 +17,9 @@ MUTANTS = {
 
 def parse_args():
     parser = argparse.ArgumentParser(description="Clamp simulation of pcn_top with unknown tile outputs.")
-    parser.add_argument("--design", default=str(xb.flow_netlist()),
-                        help="netlist of pcn_top, or 'rtl' for the RTL (default: the top flow's netlist)")
+    parser.add_argument("--design", default=str(xb.flow_design()),
+                        help="netlist or database of pcn_top, or 'rtl' for the RTL "
+                             "(default: the top flow's newest, 6_final.v, then 5_route, 4_cts and 3_place)")
     parser.add_argument("--mutant", choices=sorted(MUTANTS),
                         help="run on a copy with the clamp of one tile bit wired straight through")
     return parser.parse_args()
@@ -57,14 +58,31 @@ def write_clamp_nets(cells, work):
 
 
 # MUTANTS
-# The clamp keeps its cell, with the B pin tied high instead of to the isolation enable.
+# The clamp keeps its cell, with its pass pin tied high. Placement may swap the two inputs of
+# an AND cell, so the pass pin is the one whose net also reaches other clamp cells.
+CLAMP_CELL = re.compile(r"\\u_clamp_(\d+)\.g_bit\\?\[(\d+)\\?\]\.u_and\s+\(((?:(?!\);).)*)\);", re.S)
+CLAMP_INPUT = re.compile(r"\.([AB])\s*\(([^()]*)\)")
+
+
 def mutate_netlist(text, tile, bit):
-    name = r"\\u_clamp_%d\.g_bit\\?\[%d\\?\]\.u_and" % (tile, bit)
-    pattern = re.compile(r"(%s\s+\((?:(?!\);).)*?\.B\s*\()([^()]*)(\))" % name, re.S)
-    text, count = pattern.subn(r"\g<1>1'b1\g<3>", text)
-    if count != 1:
-        raise xb.CannotRun(f"clamp cell u_clamp_{tile}.g_bit[{bit}].u_and has no B pin in the netlist")
-    return text
+    inputs = {}
+    for cell in CLAMP_CELL.finditer(text):
+        inputs[(int(cell.group(1)), int(cell.group(2)))] = (cell, {
+            pin.group(1): (pin.group(2).strip(), cell.start(3) + pin.start(2), cell.start(3) + pin.end(2))
+            for pin in CLAMP_INPUT.finditer(cell.group(3))})
+    if (tile, bit) not in inputs:
+        raise xb.CannotRun(f"clamp cell u_clamp_{tile}.g_bit[{bit}].u_and not found in the netlist")
+    users = {}
+    for cell, pins in inputs.values():
+        for net, start, end in pins.values():
+            users[net] = users.get(net, 0) + 1
+    cell, pins = inputs[(tile, bit)]
+    shared = [pin for pin, (net, start, end) in pins.items() if users[net] > 1]
+    if len(pins) != 2 or len(shared) != 1:
+        raise xb.CannotRun(f"the pass pin of u_clamp_{tile}.g_bit[{bit}].u_and cannot be told from its data pin")
+    net, start, end = pins[shared[0]]
+    print(f"mutant: pin {shared[0]} of u_clamp_{tile}.g_bit[{bit}].u_and ({net}) tied high")
+    return text[:start] + "1'b1" + text[end:]
 
 
 def mutate_rtl(work, tile, bit):
@@ -101,9 +119,7 @@ def main():
         texts = [path.read_text() for path in sources]
         print("design: RTL, tiles as the all-X stub")
     else:
-        netlist = Path(args.design)
-        if not netlist.is_file():
-            raise xb.CannotRun(f"netlist {netlist} does not exist; run the top flow, or pass --design rtl")
+        netlist = xb.local_netlist(args.design, "top")
         print(f"design: netlist {netlist}, tiles as the all-X stub")
         text = netlist.read_text()
         xb.check_ports(text)
@@ -112,14 +128,14 @@ def main():
             text = mutate_netlist(text, *MUTANTS[args.mutant])
             netlist = work / "pcn_top_mutant.v"
             netlist.write_text(text)
-        sources = [xb.REPO / "rtl" / "pcn_pkg.sv", netlist]
+        sources = [xb.REPO / "rtl" / "pcn_pkg.sv", xb.simulation_copy(netlist, work / "sim" / "pcn_top.v")]
         texts = [text]
 
     if args.mutant:
         tile, bit = MUTANTS[args.mutant]
         print(f"mutant: clamp bit {bit} of tile {tile} wired straight through, in a copy under {work}")
     sources = [bench] + sources + [stub, xb.MACRO_MODEL]
-    image = xb.compile_bench("pcn_clamp_tb", sources, xb.cell_libraries(texts), work, includes=[work])
+    image = xb.compile_bench("pcn_clamp_tb", sources, xb.cell_libraries(texts, work), work, includes=[work])
     return xb.run_bench(image, work, "clamp")
 
 

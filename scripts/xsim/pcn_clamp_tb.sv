@@ -10,6 +10,8 @@ module pcn_clamp_tb;
   localparam realtime RUN_LIMIT = 20000.0;
   localparam int AHB_TIMEOUT = 64;          // fabric cycles for one data phase
   localparam int STATE_TIMEOUT = 400;       // STATUS reads while waiting for a power state
+  localparam int PRELOAD_CYCLES = 600;      // fabric_clk cycles, more than the longest chain
+  localparam int ENABLE_SETTLE = 10;        // fabric_clk cycles after scan_en falls
 
   // The ack must stay high for 2 synchronizer edges, 1 edge into SETTLE and 64 settle
   // edges before isolation can drop, so the check is kept on for 60 cycles after the ack rises.
@@ -120,6 +122,7 @@ module pcn_clamp_tb;
   int unknown_samples = 0;
   int bad_transfers = 0;
   int status_reads = 0;
+  int preload_unknown = 0;  // scan_out bits still unknown after the preload
 
   function automatic void report_unknown(string name, logic [1023:0] value);
     int first;
@@ -287,6 +290,27 @@ module pcn_clamp_tb;
     ahb_hprot = 4'b0011;
     ahb_hwdata = '0;
 
+    // SCAN PRELOAD
+    // In a netlist the scan outputs come from the last top flop of each chain, and one
+    // without a reset would stay unknown and hide whether the clamps hold. Every chain is
+    // therefore filled with zeros first, in scan mode with the ack low so that the clamps
+    // stay closed. Any unknown value seen later has then come from the tiles.
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (PRELOAD_CYCLES) @(negedge fabric_clk);
+    for (int bit_index = 0; bit_index < 33; bit_index++) begin
+      if ($isunknown(scan_out[bit_index])) begin
+        preload_unknown++;
+      end
+    end
+    if (preload_unknown != 0) begin
+      $display("%0.1f ns: %0d scan_out bits are unknown after %0d preload cycles", $realtime, preload_unknown,
+               PRELOAD_CYCLES);
+    end
+    scan_en = 1'b0;
+    repeat (ENABLE_SETTLE) @(negedge fabric_clk);
+    scan_mode = 1'b0;
+
     // BOTH RESETS
     repeat (10) @(negedge fabric_clk);
     trace_rst_n = 1'b1;
@@ -348,14 +372,14 @@ module pcn_clamp_tb;
     if (released_unknown == 0) begin
       $display("%0.1f ns: the clamp outputs were never unknown while isolation was released", $realtime);
     end
-    if (unknown_samples == 0 && bad_transfers == 0 && released_unknown > 0 && isolated_before >= 500 &&
-        isolated_after >= 500) begin
+    if (unknown_samples == 0 && bad_transfers == 0 && preload_unknown == 0 && released_unknown > 0 &&
+        isolated_before >= 500 && isolated_after >= 500) begin
       $display("PASS clamp: %0d trace_clk cycles checked (%0d before power-up, %0d after power-down), %0d STATUS reads, clamp outputs unknown in %0d released cycles",
                checked_cycles, isolated_before, isolated_after, status_reads, released_unknown);
       $finish;
     end
-    $display("FAIL clamp: %0d unknown samples, %0d bus or power errors, %0d and %0d cycles checked, %0d released cycles with unknown clamp outputs",
-             unknown_samples, bad_transfers, isolated_before, isolated_after, released_unknown);
+    $display("FAIL clamp: %0d unknown samples, %0d bus or power errors, %0d scan_out bits unknown after the preload, %0d and %0d cycles checked, %0d released cycles with unknown clamp outputs",
+             unknown_samples, bad_transfers, preload_unknown, isolated_before, isolated_after, released_unknown);
     $fatal(1, "clamp simulation failed");
   endfunction
 

@@ -121,6 +121,7 @@ module pcn_reset_x_tb;
   bit checking = 1'b0;
   int checked_cycles = 0;
   int unknown_samples = 0;
+  logic [CONTROL_BITS-1:0] ever_unknown = '0;
 
   always @(negedge trace_clk) begin
     if (checking) begin
@@ -128,6 +129,7 @@ module pcn_reset_x_tb;
       for (int bit_index = 0; bit_index < CONTROL_BITS; bit_index++) begin
         if ($isunknown(control[bit_index])) begin
           unknown_samples++;
+          ever_unknown[bit_index] = 1'b1;
           if (unknown_samples <= 20) begin
             $display("%0.1f ns: %s is %b", $realtime, control_name(bit_index), control[bit_index]);
           end
@@ -140,6 +142,7 @@ module pcn_reset_x_tb;
   // +order=trace_first releases trace_rst_n first; otherwise fabric_rst_n is released first.
   string order;
   string unknown_at_start;
+  string unknown_names;
 
   initial begin
     if (!$value$plusargs("order=%s", order)) begin
@@ -203,7 +206,14 @@ module pcn_reset_x_tb;
       $fatal(1, "reset X check failed");
     end
     if (unknown_samples != 0 || checked_cycles < 4 * CHECK_CYCLES) begin
-      $display("FAIL reset X (%s): %0d unknown samples in %0d trace_clk cycles", order, unknown_samples, checked_cycles);
+      unknown_names = "";
+      for (int bit_index = CONTROL_BITS - 1; bit_index >= 0; bit_index--) begin
+        if (ever_unknown[bit_index]) begin
+          unknown_names = {unknown_names, " ", control_name(bit_index)};
+        end
+      end
+      $display("FAIL reset X (%s): %0d unknown samples in %0d trace_clk cycles, unknown after reset:%s",
+               order, unknown_samples, checked_cycles, unknown_names);
       $fatal(1, "reset X check failed");
     end
     $display("PASS reset X (%s): %0d control bits known in %0d trace_clk cycles, unknown before reset:%s",

@@ -10,7 +10,9 @@ ORDERS = ("fabric_first", "trace_first")
 def parse_args():
     parser = argparse.ArgumentParser(description="Reset check of pcn_top from an all-unknown start.")
     parser.add_argument("--design", default="rtl",
-                        help="'rtl' (default) or a netlist of pcn_top; the tiles are RTL in both cases")
+                        help="'rtl' (default), or a netlist or database of pcn_top")
+    parser.add_argument("--tile", default="rtl",
+                        help="tiles of a top netlist: 'rtl' (default), or a netlist or database of pcn_tile")
     parser.add_argument("--mutant", choices=["reset"],
                         help="run on an RTL copy in which the reset of BIST done is removed")
     return parser.parse_args()
@@ -32,7 +34,11 @@ def mutate_rtl(work):
 def main():
     args = parse_args()
     on_rtl = args.design == "rtl"
-    name = "reset_x" + ("" if on_rtl else "_netlist") + (f"_{args.mutant}" if args.mutant else "")
+    tile_rtl = args.tile == "rtl"
+    if on_rtl and not tile_rtl:
+        raise xb.CannotRun("a tile netlist goes only with a top netlist")
+    name = "reset_x" + ("" if on_rtl else "_netlist") + ("" if tile_rtl else "_tiles") \
+        + (f"_{args.mutant}" if args.mutant else "")
     work = xb.BUILD / name
     work.mkdir(parents=True, exist_ok=True)
 
@@ -46,16 +52,20 @@ def main():
     else:
         if args.mutant:
             raise xb.CannotRun("the reset mutant is made on the RTL only")
-        netlist = Path(args.design)
-        if not netlist.is_file():
-            raise xb.CannotRun(f"netlist {netlist} does not exist")
+        netlist = xb.local_netlist(args.design, "top")
         xb.check_ports(netlist.read_text())
-        sources = xb.design_files("pcn_tile") + [netlist]
-        print(f"design: netlist {netlist}, tiles as RTL")
+        top = xb.simulation_copy(netlist, work / "sim" / "pcn_top.v")
+        if tile_rtl:
+            sources = xb.design_files("pcn_tile") + [top]
+            print(f"design: netlist {netlist}, tiles as RTL")
+        else:
+            tile = xb.local_netlist(args.tile, "tile")
+            sources = [xb.simulation_copy(tile, work / "sim" / "pcn_tile.v"), top]
+            print(f"design: netlist {netlist}, tiles as netlist {tile}")
 
     texts = [path.read_text() for path in sources]
     sources = [xb.HERE / "pcn_reset_x_tb.sv"] + sources + [xb.MACRO_MODEL]
-    image = xb.compile_bench("pcn_reset_x_tb", sources, xb.cell_libraries(texts), work)
+    image = xb.compile_bench("pcn_reset_x_tb", sources, xb.cell_libraries(texts, work), work)
     return max(xb.run_bench(image, work, f"reset_x_{order}", [f"+order={order}"]) for order in ORDERS)
 
 

@@ -2,13 +2,16 @@
 XSIM_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PYTHON ?= python3
 
-# CLAMP_DESIGN and RESET_X_DESIGN each name a netlist of pcn_top or the word rtl. An empty
-# CLAMP_DESIGN takes the newest netlist of the top flow (6_final.v, 1_synth.v, then 1_2_yosys.v).
+# CLAMP_DESIGN and RESET_X_DESIGN each name a netlist (.v) or database (.odb) of pcn_top, or
+# the word rtl. An empty CLAMP_DESIGN takes the newest of the top flow (6_final.v, then the
+# 5_route, 4_cts and 3_place databases). RESET_X_TILE gives the tiles of a top netlist, as
+# rtl or as a netlist or database of pcn_tile.
 CLAMP_DESIGN ?=
 RESET_X_DESIGN ?= rtl
+RESET_X_TILE ?= rtl
 
 CLAMP_SIM = $(PYTHON) $(XSIM_DIR)/clamp_sim.py $(if $(CLAMP_DESIGN),--design $(CLAMP_DESIGN))
-RESET_X_SIM = $(PYTHON) $(XSIM_DIR)/reset_x_sim.py --design $(RESET_X_DESIGN)
+RESET_X_SIM = $(PYTHON) $(XSIM_DIR)/reset_x_sim.py --design $(RESET_X_DESIGN) --tile $(RESET_X_TILE)
 
 .PHONY: clamp-sim reset-x-sim xsim-mutants
 

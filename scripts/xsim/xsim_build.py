@@ -1,6 +1,7 @@
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -11,8 +12,10 @@ BUILD = REPO / "build" / "xsim"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_CELLS = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
 FLOW_RESULTS = REPO / "build" / "pcn_top" / "results" / "asap7" / "pcn_top" / "base"
-FLOW_NETLISTS = ("6_final.v", "1_synth.v", "1_2_yosys.v")
+FLOW_STAGES = ("6_final.v", "5_route.odb", "4_cts.odb", "3_place.odb")
 MACRO_MODEL = REPO / "sim" / "fakeregfile_64x64.sv"
+WRITE_NETLIST = REPO / "scripts" / "scan" / "write_netlist.tcl"
+THREADS = 4
 
 PASSED = 0
 FAILED = 1
@@ -28,11 +31,101 @@ def design_files(design):
         return [REPO / name for name in json.load(handle)["files"]]
 
 
-def flow_netlist():
-    for name in FLOW_NETLISTS:
-        if (FLOW_RESULTS / name).is_file():
-            return FLOW_RESULTS / name
-    return FLOW_RESULTS / FLOW_NETLISTS[-1]
+# The top's swapped and stitched netlist exists only from placement on, so a netlist of an
+# earlier stage is never taken by default.
+def flow_design(results=FLOW_RESULTS):
+    for name in FLOW_STAGES:
+        if (results / name).is_file():
+            return results / name
+    return results / FLOW_STAGES[-1]
+
+
+# NETLIST COPIES
+# The flows may rewrite their results while a simulation runs, so a netlist or database
+# outside build/xsim is copied under build/xsim/netlist first, and a database is written
+# out as Verilog there.
+def copy_stable(source, target):
+    before = source.stat()
+    if target.is_file() and (target.stat().st_size, target.stat().st_mtime) == (before.st_size, before.st_mtime):
+        return target
+    target.parent.mkdir(parents=True, exist_ok=True)
+    shutil.copy2(source, target)
+    after = source.stat()
+    if (after.st_size, after.st_mtime) != (before.st_size, before.st_mtime):
+        target.unlink()
+        raise CannotRun(f"{source} changed while it was copied")
+    print(f"copied {source} to {target}")
+    return target
+
+
+def local_netlist(design, label):
+    design = Path(design)
+    if not design.is_file():
+        raise CannotRun(f"{design} does not exist")
+    folder = BUILD / "netlist" / label
+    if design.suffix == ".v":
+        if BUILD.resolve() in design.resolve().parents:
+            return design
+        return copy_stable(design, folder / design.name)
+    if design.suffix != ".odb":
+        raise CannotRun(f"{design} is neither a netlist (.v) nor a database (.odb)")
+    database = copy_stable(design, folder / design.name)
+    netlist = database.with_suffix(".v")
+    if netlist.is_file() and netlist.stat().st_mtime >= database.stat().st_mtime:
+        return netlist
+    if shutil.which("openroad") is None:
+        raise CannotRun("openroad not found")
+    if netlist.exists():
+        netlist.unlink()
+    environment = dict(os.environ, SCAN_DB=str(database), SCAN_NETLIST=str(netlist))
+    command = ["openroad", "-threads", str(THREADS), "-no_init", "-exit", str(WRITE_NETLIST)]
+    result = subprocess.run(command, env=environment, capture_output=True, text=True)
+    netlist.with_suffix(".log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0 or not netlist.is_file():
+        raise CannotRun(f"openroad could not write {netlist} from {database}, see {netlist.with_suffix('.log')}")
+    print(f"netlist {netlist} from {design}")
+    return netlist
+
+
+# SIMULATION COPY
+# The kit's flops switch in zero time, so once a clock tree or gate stands between two flops
+# the later one would take its predecessor's new value. The copy that is simulated delays
+# every flop output by 10 ps, declared after the module header so that no net is implicit.
+FLOP_INSTANCE = re.compile(r"^ ((?:SDF|DFF|ASYNC_DFF)\w*) (\\\S+ |\w+)\s*\((.*?)\);", re.M | re.S)
+FLOP_OUTPUT = re.compile(r"\.(QN?)\(([^()]+)\)")
+FLOP_DELAY = "0.01"
+
+
+def simulation_copy(netlist, target):
+    text = Path(netlist).read_text()
+    header = re.search(r"^module\s+\S+\s*\(.*?\);\n", text, re.M | re.S)
+    if header is None:
+        raise CannotRun(f"{netlist} has no module header")
+    pieces = [text[:header.end()]]
+    wires = []
+    assigns = []
+    position = header.end()
+    for instance in FLOP_INSTANCE.finditer(text, header.end()):
+        for output in FLOP_OUTPUT.finditer(instance.group(3)):
+            original = output.group(2).strip()
+            delayed = "\\" + original.lstrip("\\").replace(" ", "") + "__flop "
+            start = instance.start(3) + output.start(2)
+            pieces.append(text[position:start])
+            pieces.append(delayed)
+            position = instance.start(3) + output.end(2)
+            wires.append(f" wire {delayed};\n")
+            assigns.append(f" assign #{FLOP_DELAY} {original} = {delayed};\n")
+    if not wires:
+        raise CannotRun(f"no flop found in {netlist}")
+    end = text.index("endmodule", position)
+    pieces.append(text[position:end])
+    pieces.append("".join(assigns))
+    pieces.append(text[end:])
+    pieces.insert(1, "".join(wires))
+    target = Path(target)
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text("`timescale 1ns / 1ps\n" + "".join(pieces))
+    return target
 
 
 # PORT CHECK
@@ -69,9 +162,10 @@ def check_ports(text):
 
 # CELL MODELS
 # The kit has Verilog for the RVT cells only. The LVT and SLVT cells of a netlist get a
-# run-time copy of those models under build/xsim/cells with the suffix changed, and the UDPs
-# left out because the RVT files already define them.
-def cell_libraries(texts):
+# run-time copy of those models in the run's own folder, so that runs side by side never
+# share one, with the suffix changed and the UDPs left out because the RVT files already
+# define them.
+def cell_libraries(texts, work):
     kit_files = sorted(KIT_CELLS.glob("asap7sc7p5t_*_RVT_*.v")) + [KIT_CELLS / "empty.v"]
     missing = [str(path) for path in kit_files if not path.is_file()]
     if len(kit_files) < 6 or missing:
@@ -81,7 +175,7 @@ def cell_libraries(texts):
     flavours = set()
     for text in texts:
         flavours.update(re.findall(r"_ASAP7_75t_(L|SL)\b", text))
-    cells_dir = BUILD / "cells"
+    cells_dir = work / "cells"
     cells_dir.mkdir(parents=True, exist_ok=True)
     for flavour in sorted(flavours):
         target = cells_dir / f"asap7_75t_{flavour}.v"
