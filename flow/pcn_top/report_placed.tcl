@@ -8,8 +8,10 @@ set ::clock_tree_built [expr {$stage ni {3_3_place_gp 3_place}}]
 set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
 read_sdc [file join [file dirname [info script]] ../../constraints/pcn_top_$mode.sdc]
 source $::env(LAYER_PARASITICS_FILE)
-if {$stage in {5_1_grt}} {
-    estimate_parasitics -global_routing
+# The routed top reads its extracted parasitics; every other stage estimates
+# them from placement, since the global routes are not kept in the database.
+if {$stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
     estimate_parasitics -placement
 }
