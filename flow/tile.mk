@@ -13,7 +13,8 @@ TILE_CHECKS := $(TILE_WORK)/checks
 # DFFHQx4 has no scan twin. SDFH stays free so that repair can size scan flops.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
-TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The stage targets of one rule must run in order, also under make -j.
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(TILE_SRC)/flow/pcn_tile/config.mk \
     WORK_HOME=$(TILE_WORK) \
     NUM_CORES=$(TILE_CORES) \

@@ -15,7 +15,8 @@ TOP_CHECKS := $(TOP_WORK)/checks
 # DFFHQx4 has no scan twin. SDFH stays free so that repair can size scan flops.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The stage targets of one rule must run in order, also under make -j.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(TOP_SRC)/flow/pcn_top/config.mk \
     WORK_HOME=$(TOP_WORK) \
     NUM_CORES=$(TOP_CORES) \
