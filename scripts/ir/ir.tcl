@@ -103,10 +103,11 @@ foreach inst [$block getInsts] {
 }
 
 # ISLANDS
-# VSS has its own straps in each band and VDD_PRB in each tile row, joined
-# only through the bumps. The solver needs a net in one piece, so each band's
-# shapes and cells move to a net of their own, which is then fed by the bumps
-# over that band. No shape crosses a band edge (checked below).
+# A grid that keeps each band's straps of a net to that band, joined only
+# through the bumps, gives the solver a net in several pieces. Each band's
+# shapes and cells then move to a net of their own, which is fed by the bumps
+# over that band. A net with a shape across a band edge is solved whole, and
+# the solver reports any part of it that is cut off from the bumps.
 proc band_of {y edges} {
     set index 0
     foreach edge $edges {
@@ -163,11 +164,10 @@ proc split_net {name edges band_names} {
     set shapes {}
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
-            set band [band_of [expr {([$box yMin] + [$box yMax]) / 2}] $edges]
             if {[band_of [expr {[$box yMin] + 1}] $edges] != [band_of [expr {[$box yMax] - 1}] $edges]} {
-                utl::error FLW 975 "A $name shape at ([$box xMin] [$box yMin] [$box xMax] [$box yMax]) crosses a band edge."
+                return [list $name]
             }
-            dict lappend shapes $band $box
+            dict lappend shapes [band_of [expr {([$box yMin] + [$box yMax]) / 2}] $edges] $box
         }
     }
     if {[dict size $shapes] < 2} {
