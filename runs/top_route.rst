@@ -43,6 +43,25 @@ and keeps 22 flops off scan: the ten with an asynchronous set or clear and the t
 first stages. The run with the pin fix was stopped during detailed routing so that the
 next full run carries this fix.
 
+Probe pins on the tile's layers
+-------------------------------
+
+The run with the first two fixes (``top_route_m5_probes``) stopped converging in
+detailed routing at about 1,210 violations, all at the probe ports on the north and
+south die edges:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7114.    (pass 0)
+   [INFO DRT-0199]   Number of violations = 1322.    (pass 3)
+   [INFO DRT-0199]   Number of violations = 1210.    (pass 10)
+   violation type: Lef58EolKeepOut   srcs: net:probe[4754] net:probe[4755]  on Layer M5
+   607 Lef58EolKeepOut, 601 Metal Spacing
+
+The tile's probe pins alternate between M5 and M3, 0.084 um apart, but the floorplan
+put every probe port on M5 over its tile pin, so neighbouring ports broke the M5
+end-of-line and spacing rules. Each port now takes its tile pin's layer and width.
+
 Not checked here
 ----------------
 

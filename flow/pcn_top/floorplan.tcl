@@ -70,14 +70,19 @@ foreach {side low high} [list north $plan::spine_high $plan::die_height south 0.
 # Probe pins sit on the die edge in line with their tile pins, lanes on the
 # east edge across the spine, and the rest on the west edge across the spine.
 # place_pin takes the pin's centre, so each is set in by half its depth.
+# Each probe port takes the layer and width of its tile pin, which alternate
+# between M5 and M3: all on M5, neighbours 0.084 um apart broke the M5 spacing
+# and end-of-line rules at the die edge.
 set probe_x [plan::pin_x [plan::master pcn_tile] probe*]
+set probe_shape [plan::pin_shape [plan::master pcn_tile] probe*]
 dict for {t inst} $tiles {
     lassign [dict get $plan::tiles $t] x
     set y [expr {$t < 4 ? $plan::die_height - $plan::pin_depth / 2 : $plan::pin_depth / 2}]
     for {set i 0} {$i < 1024} {incr i} {
         set local [dict get $probe_x "probe\[$i\]"]
-        place_pin -pin_name "probe\[[expr {1024 * $t + $i}]\]" -layer M5 \
-            -location [list [expr {$x + $local}] $y] -pin_size [list 0.024 $plan::pin_depth]
+        lassign [dict get $probe_shape "probe\[$i\]"] layer width
+        place_pin -pin_name "probe\[[expr {1024 * $t + $i}]\]" -layer $layer \
+            -location [list [expr {$x + $local}] $y] -pin_size [list $width $plan::pin_depth]
     }
 }
 

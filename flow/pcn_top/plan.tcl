@@ -48,6 +48,22 @@ proc plan::pin_x {master pattern} {
     return $result
 }
 
+# Layer and width of each pin of a master, in um.
+proc plan::pin_shape {master pattern} {
+    set result {}
+    foreach mterm [$master getMTerms] {
+        if {![string match $pattern [$mterm getName]]} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                dict set result [$mterm getName] [list [[$box getTechLayer] getName] [um [$box getDX]]]
+            }
+        }
+    }
+    return $result
+}
+
 # Three bands follow the bump rows: the north tiles, the spine and the south
 # tiles, with a probe buffer strip between each tile row and the die edge.
 proc plan::compute {} {
