@@ -32,7 +32,7 @@ testbench.
      - A gate after the flop holds the request high in ``scan_mode``, and isolation
        follows the inverse of the raw ack. The rail must be up with the ack high before
        ``scan_mode``.
-     - scan shift simulation, once the top chains are stitched
+     - scan shift simulation of the stitched top (``make top-scan-sim``)
    * - DR-03
      - serious
      - BIST with no tile enabled found the delay-line clocks gated off. BIST while armed
@@ -71,8 +71,8 @@ testbench.
        synchronizer stage would reset its domain during shift.
      - Synchronous resets, with the listed exceptions kept off the chains. In
        ``scan_mode`` each synchronizer's output is replaced by its reset port.
-     - floorplan check script (non-scan flop list), then scan shift simulation once the
-       top chains are stitched
+     - floorplan check script (flops off scan, found by name and by D input) and the
+       scan shift simulation of the stitched top
    * - DR-08
      - serious
      - A mask or delay written just after the arm changed while the trace side sampled
@@ -92,14 +92,17 @@ testbench.
        in the macros, which gave about 4% drop.
      - Two bump rows over the spine (eight VDD bumps), each macro beside a VDD bump, VDD
        held to 2.0% at peak.
-     - IR analysis at the floorplan, then signoff ir
+     - IR analysis at 1.25 times peak with the bumps as sources (``make ir-floorplan``,
+       runs/top_grid.rst), then signoff ir. The flow's first grid misses it (5.3 to
+       7.2%). A redesigned grid reads 1.2 to 1.8% at placement and is not routed yet.
    * - DR-11
      - serious
      - A split of 1.6% top and 0.8% tile left the top short, since bumps to tile pins
        come to about 2.1% at peak while a tile drops 0.2% to 0.4%.
      - 2.0% top and 0.4% tile. Fine M6 bands between the tile straps, and each bump
        feeding the mesh over its pad width.
-     - IR analysis at both levels, then signoff ir
+     - IR analysis at both levels (the tile's sign-off ir, ``make ir-floorplan`` at the
+       top), then signoff ir
    * - DR-12
      - minor
      - A lane over three tiles ran 370 um of M6 without a repeater, about 490 ps of slew

@@ -116,8 +116,11 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The final report's own drop analysis stops on a supply net in more than one
+# piece (PSM-0069), which VSS and VDD_PRB are on the present grid. The drop is
+# judged by scripts/ir, piece by piece, and by sign-off's ir check instead.
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/final_rc.tcl
-	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-finish PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 
 # The tiles' layout is merged from the routed tile's GDS. The SRAM macros have
 # none, which GDS_ALLOW_EMPTY accepts.

@@ -30,6 +30,71 @@ gds = "build/pcn_tile/results/asap7/pcn_tile/base/6_final.gds"
 lef = "build/pcn_top/tile_views/pcn_tile.lef"
 lib = { slow = "build/pcn_top/tile_views/pcn_tile_slow.lib", typical = "build/pcn_top/tile_views/pcn_tile_typical.lib", fast = "build/pcn_top/tile_views/pcn_tile_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave takes every burst as single transfers, gives every access the same protection and tells a transfer from IDLE and BUSY by htrans[1] alone, as the interface states"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["prb_pwr_ack"]
+to = ["u_pwr_ctrl.u_ack_sync.sync_q"]
+reason = "the rail acknowledge is asynchronous and passes a two-flop pcn_sync into fabric_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tile_rst_n_q[0]", "u_capture_ctrl.armed", "u_cfg_engine.busy", "u_cfg_engine.cmd_ack", "u_lane_out.trace_valid", "u_mbist.done_toggle", "u_pwr_ctrl.tile_reset", "u_regs.arm", "u_regs.cmd_req"]
+reason = "status levels and request and acknowledge toggles, each through a pcn_sync of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pwr_ctrl.iso_q"]
+to = ["u_power_sync.sync_q"]
+reason = "the isolation enable reaches the trace side's power state through a pcn_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["trace_rst_n"]
+to = ["u_trace_flag_sync.sync_q", "u_trace_rst_sync.sync_q"]
+reason = "trace_rst_n is asserted asynchronously and released through the trace reset synchronizer and the fabric-side flag synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_rst_trace_sync.sync_q"]
+reason = "fabric_rst_n also clears the trace-side copy of the fabric reset, released through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cmd_word", "u_regs.cmd_tile", "u_regs.cmd_update", "u_regs.cmd_mask", "u_regs.cmd_bist"]
+to = ["u_cfg_engine.word_q", "u_cfg_engine.tile_q", "u_cfg_engine.state", "u_cfg_engine.mask_q", "u_cfg_engine.bist_start"]
+reason = "command fields are held in the fabric domain from the request toggle to its acknowledge, and the engine loads them after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.capture_hold", "u_regs.delay_hold"]
+to = ["u_capture_ctrl.mask_q", "u_capture_ctrl.delay"]
+reason = "the holding registers are loaded at the arm write and static while armed, and the trace side samples them after the synchronized arm"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_engine.readback", "u_mbist.fail_mask"]
+to = ["u_regs.readback_q", "u_regs.bist_mask_q", "u_regs.stat_bist_fail"]
+reason = "readback word and fail mask are static from before the acknowledge or done toggle until the next command, and the fabric side loads them after the synchronized toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["u_pwr_ctrl.iso_q"]
+to = ["u_cfg_engine.readback", "u_delay_line_*.wdata_q"]
+reason = "the isolation enable changes only while the tiles are held in reset and the lanes are disabled, so the clamps it drives are static whenever their outputs are sampled"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.write_addr*"]
+to = ["scan_out"]
+reason = "the fabric_clk chain ends at scan_out[32], which the tester reads in shift mode only, where every chain runs on one clock"
+
 # PORT BUDGETS
 # The locked limits give the functional budgets of the probe, lane and AHB ports.
 # These entries add the drivers and loads, the ports that the limits leave out, and
