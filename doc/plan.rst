@@ -643,8 +643,8 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
      - ``tile_k7_lvt_rvt``
    * - Top cells
      - about 15,100 (below)
-     - 22,353 and 5,302 taps
-     - ``top_trial_place``
+     - 22,353 and 5,302 taps placed, 24,633 routed
+     - ``top_trial_place``, ``top_route``
    * - Die size
      - 410 x 312 um
      - 374.5 x 290.8 um, fixed at RTL freeze
@@ -663,8 +663,8 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
      - the first top run with a clock tree
    * - Longest wire stage
      - 380 um, 320 ps
-     - +193 ps of setup slack with ideal clocks
-     - ``top_trial_place``
+     - +193 ps of setup slack with ideal clocks; the routed top's worst setup slack at SS is +164.7 ps
+     - ``top_trial_place``, ``top_route``
    * - Tile power at peak
      - 12.8 mW (16 mW at 1.25 times peak)
      - 9.9 mW at the typical corner

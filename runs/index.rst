@@ -98,3 +98,43 @@ and DRC are counted only after routing.
      - not routed
      - same as ``top_cts``
      - top_cts.rst
+   * - ``top_route_offgrid``
+     - top, routed tile views
+     - detailed routing, stopped
+     - +36.9 (mission mode, before routing)
+     - 0
+     - +2.7
+     - 0
+     - 384 lane pins without access
+     - 24,681 cells and 5,302 taps
+     - top_route.rst
+   * - ``top_route_m5_probes``
+     - top, lane pins on tracks
+     - detailed routing, stopped at pass 11
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - about 1,210 M5 markers at the probe ports
+     - not measured
+     - top_route.rst
+   * - ``top_route``
+     - top, probe ports on the tile's pin layers
+     - GDS, SIGNOFF OPEN
+     - +164.7
+     - 0
+     - -0.8
+     - 0
+     - 0 router violations, 6,489 V6 markers in the deck
+     - die 374.5 x 290.8 um, 24,633 cells, 54.6%, 5.5% SLVT
+     - top_signoff.rst
+   * - ``top_grid_mesh``
+     - top, redesigned grid on copies of ``top_route``'s placed and tree databases
+     - IR analysis only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - drop 1.21 to 1.69% at 1.25 times peak
+     - top_grid.rst
