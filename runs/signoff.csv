@@ -13,3 +13,17 @@ pcn_tile,setup_slack_ns,0.0379
 pcn_tile,synth_cells,25638
 pcn_tile,timed_endpoints,13516
 pcn_tile,wire_length_um,122557
+pcn_top,bench_fixed_latency_cycles,7
+pcn_top,bench_lane_words_per_kcycle,1000
+pcn_top,cell_area_um2,3019.39
+pcn_top,core_area_um2,108509
+pcn_top,die_area_um2,108914
+pcn_top,excepted_endpoints,5768
+pcn_top,exceptions,14
+pcn_top,hold_slack_ns,-0.000805
+pcn_top,max_delays_ns,30
+pcn_top,period_ns,1
+pcn_top,setup_slack_ns,0.164679
+pcn_top,synth_cells,13098
+pcn_top,timed_endpoints,30719
+pcn_top,wire_length_um,281667

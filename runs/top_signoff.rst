@@ -34,6 +34,16 @@ Result
    * - SLVT share
      - 5.5%
 
+The run was repeated with ``--record`` once the ignored AHB inputs were allowed, the
+crossings described and the misses listed in signoff/pending:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pcn_top (not signed off): 22 passed; open: gatesim, grid, power, ir,
+   drc, slack, electrical
+
+Its figures equal the first run's and stand in runs/signoff.csv.
+
 Misses
 ------
 
@@ -53,7 +63,7 @@ Misses
 - slack: two SRAM address pins of ``u_delay_line_4`` miss hold by 0.8 ps at FF.
 - electrical: 35 to 49 SE pins of the lane registers at the east end of the spine reach
   0.335 to 0.349 ns of slew against 0.32 ns.
-- record: no figures were recorded; the next run records them.
+- record: the first run had no figures on record; the second run wrote them.
 
 Own checks on the routed top
 ----------------------------

@@ -32,7 +32,7 @@ typical view only and no power, are estimates.
 | Tile setup at SS, 1.0 GHz, routed | no negative slack | +37.9 ps | `tile_route`, sign-off |
 | Tile hold at FF, routed | no negative slack | +5.0 ps | `tile_route`, sign-off |
 | Tile IR drop at the workload | 0.4% (the tile's share) | 0.30% (VDD), 0.18% (VSS) | `tile_route`, sign-off |
-| Top sign-off | SIGNOFF PASS | not signed off, 9 checks open (signoff/pending) | `top_route`, sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks passed and 7 open (signoff/pending) | `top_route`, sign-off |
 | Top setup at SS, 1.0 GHz, routed | no negative slack | +164.7 ps | `top_route`, sign-off |
 | Top hold at FF, routed | no negative slack | -0.8 ps at two SRAM address pins | `top_route`, sign-off |
 | Flat timing across both levels | no negative slack | setup +28.7 ps at SS, hold -0.5 ps at FF | `top_route`, `make flat-timing` |
@@ -82,7 +82,7 @@ Closed:
 
 Open:
 
-- The top's sign-off run is OPEN on nine checks, each in signoff/pending with its figure:
+- The top's sign-off run is OPEN on seven checks, each in signoff/pending with its figure:
   gatesim (the bench fails on both netlists although both are proved equal to the RTL;
   power and ir cannot run without it), grid (VDD_PRB and VSS are split by band), drc
   (6,489 V6 spacing markers in the strips' via stacks), slack (-0.8 ps of hold at two
