@@ -3,9 +3,10 @@ Amberjack-PCN design review
 
 The plan was reviewed in three independent passes over the requirements and the plan,
 each looking for one class of fault (ordinary operation, limits and mode changes,
-budgets), and DR-16 to DR-20 come from a second read of the plan. Every fix is in the
-Amberjack-PCN plan or interface. Bench runs are ``+test=NAME`` runs of the top-level
-testbench.
+budgets), and DR-16 to DR-20 come from a second read of the plan. DR-21 onward come from
+one review of the top's power grid against the requirements and the plan, and some of
+their fixes are in the grid scripts. Every other fix is in the Amberjack-PCN plan or
+interface. Bench runs are ``+test=NAME`` runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,52 @@ testbench.
        domain in the same cycle. The arm check uses that flag, and done sets only when
        the new result has crossed.
      - ``bist``
+   * - DR-21
+     - moderate
+     - The tile's share rests on sign-off's 0.30% on VDD, which is taken at the workload's
+       9.94 mW. A solve of the routed tile at its peak of 17.21 mW, the load that the
+       top's IR already uses, gives 0.52% on VDD against the 0.4% share (0.65% against
+       0.5% at 1.25 times peak) and 0.28% on VSS. The plan's estimates give the workload's
+       9.9 mW as the measured tile peak. At 1.25 times peak the top drops at most 0.86%
+       to the tile pins and the sum is 1.5%, so only the split is missed, not the 3% of
+       the Amberjack-PCN requirements (Targets).
+     - Sign-off judges the tile's ir over the workload's toggle phase, which is the peak
+       load. The split moves to 2.2% for the top and 0.8% for the tile at 1.25 times
+       peak, since the mesh leaves the top at 1.6 to 1.9%, and the tile grid stays as
+       built (plan, IR budget).
+     - the tile's sign-off ir at peak load, then ``make ir-report``
+   * - DR-22
+     - moderate
+     - The top's sign-off feed points (``pcn_top.sources.toml``) were written from the
+       flow grid. On the redesigned grid 4 of the 13 VDD points, all 26 VDD_PRB points and
+       30 of the 39 VSS points lie on no strap of their net, so sign-off's ir would feed
+       the top at the wrong places. The bump script finds 160, 328 and 520 points on M9
+       on the trial run's placement.
+     - The points are written again (``make ir-sources``) from a database with the new
+       grid, in the same change as the grid.
+     - sign-off grid and ir on ``top_route_mesh``
+   * - DR-23
+     - moderate
+     - The plan places each north macro MY just west of its tile's lane pins, beside the
+       VDD bump of the upper spine row. The floorplan places all eight R0 east of the lane
+       pins, and macros 0 and 1 lie under VSS pads, 23 and 30 um from the nearest VDD
+       pad. On the trial run's placement macros 0 to 2 drop 1.44 to 1.56% on VDD at 1.25
+       times peak, against 0.75 and 0.95% for macros 5 and 4 under their VDD pads. The
+       macro straps keep their 1.5 um only at R0. With macro 0 placed MY, pdngen lays a
+       VDD strap at x = 76.968 to 77.088 um over 161 of its 208 signal pins (77.024 to
+       77.048 um).
+     - All eight macros stay R0 with their pins towards the lane pins, and the plan's
+       Macros section now says so. An MY macro would turn its pins away from its delay
+       line's registers and put a strap over its pin column. The north macros' 1.44 to
+       1.56% is inside the top's 2.2% share, and DR-10's macro beside a VDD bump holds
+       for the south row only.
+     - ``make ir-floorplan``, ``make ir-report``
+   * - DR-24
+     - minor
+     - The plan gives each tile a band of 16 tracks in every 48 M6 tracks (3.072 um), and
+       its IR budget a 3 um period. The tile as built has 15 bands of 30 tracks (1.92 um)
+       at a 5.76 um pitch, one between each pair of its M6 supply pins. Both are a third of
+       M6, but the plan's figures give 29 bands.
+     - The plan now states the built bands, 1.92 um wide at a 5.76 um pitch midway between
+       the strap pairs, 15 to a tile.
+     - tile view check (bands read from the tile database)

@@ -356,18 +356,21 @@ Macros
 ~~~~~~
 
 The macro is 8.36 x 28 um, with all signal pins on M4 along its left edge and its supply
-pins as M4 rails across its width. Each macro is placed under the lane pins of its tile,
-beside the VDD bump of its half of the spine. It is placed only R0 or MY, which keeps the
-pins on a vertical edge, and its pin edge faces the write and read registers of its delay
-line.
+pins as M4 rails across its width. Each macro is placed R0 under the lane pins of its
+tile, just east of their centre, so that its pin edge faces west towards the lane pins,
+where the write, read and hold-buffer cells of its delay line are placed. North macros
+sit at the top of the spine and south macros at the bottom, each with a row band for its
+registers between it and its tile. A 1 um halo around each macro keeps standard cells off
+its edges.
 
 The bump map puts the VDD bumps of the upper spine row in the west bump column of each
 tile and those of the lower row in the east column (Amberjack-PCN integration notes,
-section Bump assignment). A north macro therefore sits just west of the lane pins of its
-tile and is placed MY, with its pins facing east. A south macro sits just east of them
-and is placed R0, with its pins facing west. A 1 um halo around each macro keeps standard
-cells off its edges. The write, read and hold-buffer cells are placed in the area beside
-the pin edge.
+section Bump assignment). The south macros therefore lie beside a VDD bump, and the north
+macros of tiles 0 and 1 lie under VSS pads, 23 and 30 um from the nearest VDD pad. We keep
+them R0 all the same, since an MY macro would turn its pins away from the lane pins, and
+the dense M5 straps over it would then cross its pin column. On the mesh the north macros
+drop 1.44 to 1.56% on VDD at 1.25 times peak, against 0.75 to 0.95% for those beside a
+VDD bump, which is inside the top's share (see IR budget).
 
 Probe buffer strips
 ~~~~~~~~~~~~~~~~~~~
@@ -401,9 +404,9 @@ tile, a lane gets a repeater at least every 95 um, which is the tile pitch of 85
 a 10 um channel. The lanes of tiles 0 and 4 need three repeaters each (four segments),
 and the whole design about 800.
 
-Each tile leaves a third of its M6 tracks free for the top. In each group of 48 M6 tracks
-(3.072 um), 16 adjacent tracks form a band that the tile leaves empty and its abstract
-shows open. The VDD_PRB and VSS straps of the tile run between the bands. The top's
+Each tile leaves a third of its M6 tracks free for the top. Midway between each pair of
+its M6 supply straps, 30 adjacent tracks (1.92 um) form a band that the tile leaves empty
+and its abstract shows open. The bands repeat at the 5.76 um strap pitch, 15 to a tile. The VDD_PRB and VSS straps of the tile run between the bands. The top's
 router may use a band for a run no longer than one tile between spine or channel
 repeaters. The channel repeaters are fed by VDD rows that come up from the spine.
 
@@ -509,12 +512,37 @@ Grids
 
 - Tile: M1 and M2 rails, M5 straps, and M6 straps between the reserved bands. The power
   pins are on M6, outside the bands.
-- Top: an M8 and M9 mesh with a strap under each bump, which feeds the mesh over its full
-  pad width. Over the tile rows the mesh carries VDD_PRB and VSS, and over the spine VDD
-  and VSS. M7 straps connect the mesh to the M6 pins of the tiles and to the rails of the
-  probe buffer strips. M5 straps over each macro reach its M4 supply rails. VDD reaches
-  the end columns through M8 and M9 straps from the spine, and the channels through M7
-  straps from the spine.
+- Top: M1 and M2 rails, M5 and M6 straps in the spine and the end columns, and an M7,
+  M8 and M9 mesh over the whole die. The probe buffer strips have no M5 or M6, so that
+  nothing lands in the tiles' M6 bands, and their rails go straight up to M7.
+
+The top mesh is built from the bump map. M9 is an even array of 1.6 um straps, 19 slots
+to each 50 um bump column, which alternate between the band's supply and VSS. Nine slots
+lie under every 24 um pad, and four or five of them carry the pad's own net, so every
+bump feeds straps of its net over the width of its pad. The slots run on through the
+band edges, and short M9 patches join each net's straps where pdngen stops them at a
+region edge. In the spine one supply slot midway between two pads carries VDD_PRB from
+one tile row to the other, so VDD_PRB and VSS are each one net across the die and not
+only through the bumps.
+
+- M8 straps of 1.6 um every 2.6 um cross each band, so a bump reaches the M8 mesh
+  through many vias and not through one or two.
+- M7 supply and ground straps (0.544 um) go in adjacent pairs every 5.37 um over the
+  tile rows and the strips, sixteen to a tile pitch, so that every tile sees the same
+  pattern and one pair crosses each tile's centre. The strip rails carry the probe
+  buffers' current to them on M1 and M2 alone, which sets the pair pitch. The spine
+  keeps every other pair, one over the middle of each macro, to leave M7 tracks for the
+  lanes.
+- Dense M5 straps (0.12 um every 0.48 um) cross each macro's M4 supply rails and keep
+  1.5 um clear of its signal pins on the pin edge. They carry the macro's current to the
+  spine's M6 straps and the M7 pair above it.
+- Vias between M6 and M7 and in the strips' M2 to M7 stacks use a cut pitch of 0.078 um,
+  and those between M8 and M9 one of 0.114 um, since pdngen's default arrays break the
+  kit's via spacing rules there.
+
+The mesh takes 12.3% of the M7 tracks in the spine, 25% over the strips and 20% in the
+end columns and channels (run ``top_grid_mesh``). The lanes of the far tiles are planned
+on M4 and M6, and the router may also use the free M7 tracks.
 
 The signal layers are M1 to M6 in the tile and M1 to M7 at the top. M8 and M9 carry power
 only.
@@ -535,20 +563,25 @@ levels add, and the limit is divided between them.
      - At 1.25 times peak
    * - VDD_PRB
      - top, bumps to tile pins
-     - 2.0%
-     - 2.5%
+     - 1.76%
+     - 2.2%
    * - VDD_PRB
      - tile
-     - 0.4%
-     - 0.5%
+     - 0.64%
+     - 0.8%
    * - VDD
      - top
-     - 2.0%
-     - 2.5%
+     - 1.76%
+     - 2.2%
 
 VDD has no lower level, and we hold it to the top's share all the same. VSS carries the
-same currents and is held to the same limits. The tile's share can be small because its
-M6 straps alternate with the reserved bands at a 3 um period.
+same currents and is held to the same limits.
+
+The split was first 2.0% for the top and 0.4% for the tile at peak. The tile's share
+rested on its sign-off drop at the workload's average load, and the tile reads about
+0.52% at its peak of 17.2 mW. The mesh leaves the top at 1.6 to 1.9% at 1.25 times peak
+(run ``top_grid_mesh``), so the split moves to 2.2% and 0.8% at 1.25 times peak, and the
+tile grid stays as built.
 
 Peak load is all probe nets toggling each cycle with all 512 lanes selected and all tiles
 capture-enabled. The workload run of the testbench gives the activity.

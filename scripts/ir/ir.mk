@@ -9,7 +9,7 @@ IR_OPENROAD := openroad -no_splash -no_init -threads $(IR_THREADS)
 
 # The top's share of the 3% limit at 1.25 times peak load.
 IR_LOAD_SCALE := 1.25
-IR_LIMIT_PCT := 2.5
+IR_LIMIT_PCT := 2.2
 IR_RAM_MW := 4.0
 IR_PAD_UM := 24
 
