@@ -14,6 +14,14 @@ sdc = ["constraints/pcn_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/pcn_tile_shift.sdc"]
 
+# POWER WORKLOAD
+# Power is taken over the toggle phase of the workload run, which is the peak load.
+# Every probe net toggles each cycle there, and every lane carries a selected probe.
+[power]
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]

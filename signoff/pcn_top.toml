@@ -30,6 +30,14 @@ gds = "build/pcn_tile/results/asap7/pcn_tile/base/6_final.gds"
 lef = "build/pcn_top/tile_views/pcn_tile.lef"
 lib = { slow = "build/pcn_top/tile_views/pcn_tile_slow.lib", typical = "build/pcn_top/tile_views/pcn_tile_typical.lib", fast = "build/pcn_top/tile_views/pcn_tile_fast.lib" }
 
+# POWER WORKLOAD
+# Power is taken over the toggle phase of the workload run, which is the peak load.
+# Every probe net toggles each cycle there, and every lane carries a selected probe.
+[power]
+workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans[0]"]
