@@ -183,9 +183,8 @@ interface. Bench runs are ``+test=NAME`` runs of the top-level testbench.
        to the tile pins and the sum is 1.5%, so only the split is missed, not the 3% of
        the Amberjack-PCN requirements (Targets).
      - Sign-off judges the tile's ir over the workload's toggle phase, which is the peak
-       load. The split moves to 2.2% for the top and 0.8% for the tile at 1.25 times
-       peak, since the mesh leaves the top at 1.6 to 1.9%, and the tile grid stays as
-       built (plan, IR budget).
+       load, and the tile's M6 strap pairs are centred on the core so that its top rows
+       get a VDD strap. The split stays 2.5% and 0.5% at 1.25 times peak.
      - the tile's sign-off ir at peak load, then ``make ir-report``
    * - DR-22
      - moderate
@@ -210,7 +209,7 @@ interface. Bench runs are ``+test=NAME`` runs of the top-level testbench.
      - All eight macros stay R0 with their pins towards the lane pins, and the plan's
        Macros section now says so. An MY macro would turn its pins away from its delay
        line's registers and put a strap over its pin column. The north macros' 1.44 to
-       1.56% is inside the top's 2.2% share, and DR-10's macro beside a VDD bump holds
+       1.56% is inside the top's 2.5% share, and DR-10's macro beside a VDD bump holds
        for the south row only.
      - ``make ir-floorplan``, ``make ir-report``
    * - DR-24

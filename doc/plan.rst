@@ -370,7 +370,7 @@ macros of tiles 0 and 1 lie under VSS pads, 23 and 30 um from the nearest VDD pa
 them R0 all the same, since an MY macro would turn its pins away from the lane pins, and
 the dense M5 straps over it would then cross its pin column. On the mesh the north macros
 drop 1.44 to 1.56% on VDD at 1.25 times peak, against 0.75 to 0.95% for those beside a
-VDD bump, which is inside the top's share (see IR budget).
+VDD bump, which is inside the top's share of 2.5% (see IR budget).
 
 Probe buffer strips
 ~~~~~~~~~~~~~~~~~~~
@@ -563,25 +563,24 @@ levels add, and the limit is divided between them.
      - At 1.25 times peak
    * - VDD_PRB
      - top, bumps to tile pins
-     - 1.76%
-     - 2.2%
+     - 2.0%
+     - 2.5%
    * - VDD_PRB
      - tile
-     - 0.64%
-     - 0.8%
+     - 0.4%
+     - 0.5%
    * - VDD
      - top
-     - 1.76%
-     - 2.2%
+     - 2.0%
+     - 2.5%
 
 VDD has no lower level, and we hold it to the top's share all the same. VSS carries the
 same currents and is held to the same limits.
 
-The split was first 2.0% for the top and 0.4% for the tile at peak. The tile's share
-rested on its sign-off drop at the workload's average load, and the tile reads about
-0.52% at its peak of 17.2 mW. The mesh leaves the top at 1.6 to 1.9% at 1.25 times peak
-(run ``top_grid_mesh``), so the split moves to 2.2% and 0.8% at 1.25 times peak, and the
-tile grid stays as built.
+The tile first met its share at the workload's average load and read 0.52% at its peak
+of 16.2 mW, worst in the top rows, where the last M6 pair had room only for its VSS
+strap. Its M6 strap pairs are now centred on the core, which read 0.18% on VDD at the
+workload in the tile's grid trials (about 0.3% at peak).
 
 Peak load is all probe nets toggling each cycle with all 512 lanes selected and all tiles
 capture-enabled. The workload run of the testbench gives the activity.

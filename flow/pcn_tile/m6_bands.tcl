@@ -6,6 +6,25 @@ namespace eval m6_bands {
     variable strap_offset 0.3     ;# centre of the first strap above the core's lower edge
 }
 
+# The strap pairs are centred on the core. Pairs that start at the core's lower
+# edge left the top rows with a VSS strap alone, and the tile then dropped 0.52%
+# on VDD at peak load against its 0.4% share.
+proc m6_bands::centre {} {
+    variable pitch
+    variable strap_width
+    variable strap_spacing
+    variable strap_offset
+
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set height [expr {double([$core yMax] - [$core yMin]) / $dbu}]
+    set pair [expr {2 * $strap_width + $strap_spacing}]
+    set pairs [expr {int(floor(($height - $pair) / $pitch)) + 1}]
+    set margin [expr {($height - ($pairs - 1) * $pitch - $pair) / 2}]
+    set strap_offset [format %.3f [expr {$margin + $strap_width / 2}]]
+}
+
 # Bands as {y_low y_high} in um, midway between the strap pairs and with their
 # edges midway between M6 tracks. Only whole bands inside the die are kept.
 proc m6_bands::bands {} {

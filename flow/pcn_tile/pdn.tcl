@@ -16,6 +16,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # drop. At 5.4 um the routed tile read 0.59% on VDD against its 0.4% share, worst
 # in the rows above the last VDD strap on M6, and at 2.7 um it reads 0.30%.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+m6_bands::centre
 add_pdn_stripe -grid core -layer M6 -width $m6_bands::strap_width -spacing $m6_bands::strap_spacing \
     -pitch $m6_bands::pitch -offset $m6_bands::strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
