@@ -34,6 +34,7 @@ ci-function:
 # FLOW
 -include flow/tile.mk
 -include flow/top.mk
+-include flow/handoff.mk
 
 # OWN CHECKS
 include scripts/xsim/xsim.mk
