@@ -595,6 +595,10 @@ Requests that meet
 Test mode
 ---------
 
+- In mission mode (``scan_mode`` = 0) every ``scan_out`` bit of ``pcn_top`` reads 0,
+  from power-up and through reset, whatever its chain holds. Each chain reaches its
+  port through an AND with ``scan_mode``, which the flow inserts when it stitches the
+  chains, so ``scan_out`` follows the chain only while ``scan_mode`` = 1.
 - ``scan_mode`` = 1 replaces every reset synchronizer's output by its reset port,
   holds ``prb_pwr_req`` high through a gate after its flop, and makes the isolation
   enable the inverse of the raw ``prb_pwr_ack``. VDD_PRB must be up, with the ack

@@ -132,13 +132,107 @@ foreach inst [$block getInsts] {
 
 # SCAN ENABLE
 # Every SE pin joins the existing loads (clock gates and tile pins) behind
-# the port buffer. Repair buffers the net after placement.
+# the port buffer.
 set enable_buffered [pcn_input_net scan_en]
 foreach clock {trace_clk fabric_clk} {
     foreach flop [dict get $flops $clock] {
         [[lindex $flop 0] findITerm SE] connect $enable_buffered
     }
 }
+
+# SCAN ENABLE TREE
+# Left to repair, the net became a string of BUFx24 with up to 114 SE pins
+# each, within the limit on estimated parasitics but up to 337 ps at the slow
+# corner once routed. The loads are split here by halves into clusters of at
+# most 24 pins within 20 um, each behind a buffer of its own, and the cluster
+# buffers into branches of at most 8. Repair still buffers the long branch
+# wires after placement.
+proc pcn_pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $iterm $x $y]
+}
+
+proc pcn_split {members limit span} {
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $members] == 1 || ([llength $members] <= $limit && max($width, $height) <= $span)} {
+        return [list $members]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [pcn_split [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [pcn_split [lrange $sorted $half end] $limit $span]]
+}
+
+# One buffer for each group, on the standard cell nearest the group's centre,
+# which detailed placement then moves to a free site.
+proc pcn_enable_level {members limit span cell label} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set buffers {}
+    set index 0
+    foreach group [pcn_split $members $limit $span] {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+        set site ""
+        set best 0
+        foreach member $group {
+            set inst [[lindex $member 0] getInst]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+            if {$site eq "" || $distance < $best} {
+                set site [$inst getLocation]
+                set best $distance
+            }
+        }
+        if {$site eq ""} {
+            set site [list $x $y]
+        }
+        set name scan_en_${label}_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation {*}$site
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_out]
+        [$buffer findITerm Y] connect $net
+        foreach member $group {
+            set iterm [lindex $member 0]
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            $iterm connect $net
+        }
+        lappend buffers [list [$buffer findITerm A] $x $y]
+        incr index
+    }
+    return $buffers
+}
+
+set members [lmap iterm [pcn_loads $enable_buffered] {pcn_pin_location $iterm}]
+set members [pcn_enable_level $members 24 [expr {20 * $::pcn_dbu}] BUFx6f_ASAP7_75t_R leaf]
+utl::info FLW 989 "scan_en tree: [llength $members] leaf buffers."
+set level 0
+while {[llength $members] > 8} {
+    set members [pcn_enable_level $members 8 [expr {1e9}] BUFx12f_ASAP7_75t_R branch$level]
+    incr level
+}
+foreach member $members {
+    [lindex $member 0] connect $enable_buffered
+}
+
+# SCAN OUTPUT GATE
+# Each scan_out is the AND of its chain and scan_mode, so it reads 0 in
+# mission mode whatever state the last flop is in.
+set ::pcn_scan_mode [pcn_input_net scan_mode]
+set ::pcn_gate_cell AND2x2_ASAP7_75t_R
 
 # CHAIN ORDER
 # Serpentine over columns 5.4 um wide, east to west, since every chain ends
@@ -164,22 +258,10 @@ proc pcn_order {flops} {
     return $result
 }
 
-# Connects SI of each flop in turn from source, and the last QN to the
-# port buffer.
+# Connects SI of each flop in turn from source, and the last QN through the
+# scan_mode gate to the port buffer.
 proc pcn_stitch {members source port report chain} {
     set buffer_input [pcn_output_buffer $port]
-
-    # A chain ends on a flop with a synchronous reset where it has one, so
-    # that scan_out is known once the resets have been applied.
-    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-        if {[string match {*$_SDFF*} [[lindex $members $index] getName]]} {
-            set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
-            break
-        }
-    }
-    if {[llength $members] && $index < 0} {
-        utl::warn FLW 998 "$port ends on a flop without a reset."
-    }
     set previous $source
     foreach inst $members {
         [$inst findITerm SI] connect $previous
@@ -190,8 +272,17 @@ proc pcn_stitch {members source port report chain} {
             $qn connect $previous
         }
     }
+    set block [ord::get_db_block]
+    set name [string map {[ _ ] ""} $port]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::pcn_gate_cell] ${name}_gate]
+    $gate setLocation {*}[[$buffer_input getInst] getLocation]
+    $gate setPlacementStatus PLACED
+    set gated [pcn_new_net ${name}_gated]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $::pcn_scan_mode
+    [$gate findITerm Y] connect $gated
     $buffer_input disconnect
-    $buffer_input connect $previous
+    $buffer_input connect $gated
     puts $report [format "chain %d: %d top flops, %s" $chain [llength $members] \
         [expr {[llength $members] ? "[[lindex $members 0] getName] to [[lindex $members end] getName]" : "none"}]]
 }

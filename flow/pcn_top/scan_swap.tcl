@@ -1,19 +1,52 @@
-# KEPT OFF SCAN
-# The reset synchronizers, the isolation enable and prb_pwr_req have an
-# asynchronous clear or set, which no scan flop has. Instance names carry
-# escaped brackets (sync_q\[0\]\[3\]), so the patterns are regular expressions.
-set kept_patterns {
-    {^u_(trace_rst|fabric_rst|fabric_rst_trace|trace_flag)_sync\.sync_q\\\[}
-    {^u_pwr_ctrl\.(iso|req)_q\$}
+# ASYNCHRONOUS FLOPS
+# No scan flop has an asynchronous set or clear, so these stay plain flops. The
+# names are registers, without the cell suffix that synthesis appends
+# ($_DFF_PN0_), and the netlist must hold exactly these.
+set asynchronous_flops {
+    u_fabric_rst_sync.sync_q[0]
+    u_fabric_rst_sync.sync_q[1]
+    u_fabric_rst_trace_sync.sync_q[0]
+    u_fabric_rst_trace_sync.sync_q[1]
+    u_pwr_ctrl.iso_q
+    u_pwr_ctrl.req_q
+    u_trace_flag_sync.sync_q[0]
+    u_trace_flag_sync.sync_q[1]
+    u_trace_rst_sync.sync_q[0]
+    u_trace_rst_sync.sync_q[1]
 }
 
-proc pcn_kept_off_scan {name patterns} {
-    foreach pattern $patterns {
-        if {[regexp $pattern $name]} {
-            return 1
+proc pcn_register_name {inst} {
+    regsub {\$_[A-Z0-9_]+_$} [string map {\\ ""} [$inst getName]] "" name
+    return $name
+}
+
+set found {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[regexp {^(SET|RESET)N?$} [$mterm getName]]} {
+            lappend found [pcn_register_name $inst]
+            break
         }
     }
-    return 0
+}
+set found [lsort $found]
+set expected [lsort $asynchronous_flops]
+if {$found ne $expected} {
+    set extra {}
+    foreach name $found {
+        if {$name ni $expected} {
+            lappend extra $name
+        }
+    }
+    set missing {}
+    foreach name $expected {
+        if {$name ni $found} {
+            lappend missing $name
+        }
+    }
+    utl::error FLW 978 "The flops with an asynchronous set or clear are not the ones listed.\
+        Not listed: [expr {[llength $extra] ? [join $extra ", "] : "none"}].\
+        Listed but not found: [expr {[llength $missing] ? [join $missing ", "] : "none"}]."
 }
 
 # The first stage of every pcn_sync stays a plain flop, so that no chain can
@@ -60,13 +93,13 @@ foreach inst [$block getInsts] {
     if {![string match DFF* $master_name]} {
         continue
     }
-    if {[pcn_kept_off_scan $name $kept_patterns] || [pcn_first_stage $inst]} {
+    if {[pcn_register_name $inst] in $asynchronous_flops || [pcn_first_stage $inst]} {
         utl::info FLW 971 "Kept off scan: $name ($master_name)."
         incr kept
         continue
     }
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> size flavour]} {
-        utl::error FLW 970 "$name ($master_name) has no scan flop and is not on the kept list."
+        utl::error FLW 970 "$name ($master_name) has no scan flop."
     }
     set master [$db findMaster SDFHx${size}_ASAP7_75t_${flavour}]
     set nets {}

@@ -11,14 +11,14 @@ from scan_netlist import (FLOP, LATCH, SCAN_FLOP, Netlist, NetlistError, driving
 
 REPO = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
-BUILD = REPO / "build" / "scan"
+BUILD = Path(os.environ.get("SCAN_BUILD", REPO / "build" / "scan"))
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_CELLS = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
 MACRO_MODEL = REPO / "sim" / "fakeregfile_64x64.sv"
 TILE_RESULTS = REPO / "build" / "pcn_tile" / "results" / "asap7" / "pcn_tile" / "base"
 TOP_RESULTS = REPO / "build" / "pcn_top" / "results" / "asap7" / "pcn_top" / "base"
 STAGES = ("6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb")
-THREADS = 4
+THREADS = 2
 
 PASSED = 0
 FAILED = 1
@@ -47,6 +47,7 @@ TILE = {
     "clock": lambda chain: "trace_clk",
     "kept_off": {},
     "synchronizers": None,
+    "output_gate": None,
 }
 
 RESET_SYNCHRONIZERS = r"^u_(trace_rst|fabric_rst|fabric_rst_trace|trace_flag)_sync\.sync_q\["
@@ -61,6 +62,7 @@ TOP = {
         "prb_pwr_req flop": (r"^u_pwr_ctrl\.req_q\b", 1),
     },
     "synchronizers": (r"^(?P<owner>.+)\.sync_q\[", RESET_SYNCHRONIZERS, 12),
+    "output_gate": "scan_mode",
 }
 
 
@@ -287,6 +289,27 @@ def check_chains(netlist, design, tile_chains=None, tile_clock=None):
     if bad_enables:
         problems.append(f"{len(bad_enables)} stages without scan_en: {', '.join(bad_enables[:5])}")
 
+    # OUTPUT GATES
+    # A top chain reaches scan_out through an AND with scan_mode and nothing after it but
+    # buffers, so that scan_out reads 0 in mission mode.
+    mode = design["output_gate"]
+    sources = {}
+    for index, chain in chains.items():
+        if mode is None:
+            break
+        gate = chain["gates"][-1] if chain["gates"] else None
+        inputs = []
+        if gate is not None:
+            inputs = [trace_enable(netlist, net, sources) for pin, net in gate.instance.pins.items()
+                      if netlist.direction(gate.instance, pin) == "input"]
+        if gate is None or gate.stages_after or gate.parity_after or not re.match(r"AND\d", gate.instance.master) \
+                or (mode, False) not in inputs:
+            shown = f"{gate.instance.master} {gate.instance.name}" if gate else "no gate"
+            problems.append(f"chain {index}: scan_out[{index}] does not come from an AND with {mode} ({shown})")
+        else:
+            chain["output_gate"] = gate
+            chain["gates"] = chain["gates"][:-1]
+
     # CHAIN ENDS AND TILE SEGMENTS
     for index, chain in chains.items():
         last = chain["stages"][-1] if chain["stages"] else None
@@ -462,8 +485,8 @@ def check_clamped(design, chains, outputs):
 
 # MUTANTS
 # Each mutant is a copy of one netlist with one chain broken, and must fail. Tile mutants
-# work on tile chain 1, the top mutant on a top flop of top chain 1.
-MUTANTS = {"short": "tile", "broken": "tile", "enable": "tile", "top_broken": "top"}
+# work on tile chain 1, the top mutants on a top flop or the output gate of top chain 1.
+MUTANTS = {"short": "tile", "broken": "tile", "enable": "tile", "top_broken": "top", "top_ungated": "top"}
 
 
 def mutate(netlist, chains, kind, target):
@@ -481,6 +504,13 @@ def mutate(netlist, chains, kind, target):
         start, end = victim.spans["SI"]
         replacement = "1'b0"
         say(f"mutant {kind}: SI of {victim.name} tied low")
+    elif kind == "top_ungated":
+        gate = chains[1]["output_gate"].instance
+        pins = [pin for pin, net in gate.pins.items() if netlist.direction(gate, pin) == "input"
+                and trace_enable(netlist, net, {}) == ("scan_mode", False)]
+        start, end = gate.spans[pins[0]]
+        replacement = "1'b1"
+        say(f"mutant top_ungated: {pins[0]} of {gate.name} tied high instead of scan_mode")
     else:
         start, end = victim.spans["SE"]
         replacement = "1'b0"

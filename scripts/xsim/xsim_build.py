@@ -8,14 +8,14 @@ from pathlib import Path
 
 REPO = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
-BUILD = REPO / "build" / "xsim"
+BUILD = Path(os.environ.get("XSIM_BUILD", REPO / "build" / "xsim"))
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_CELLS = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
 FLOW_RESULTS = REPO / "build" / "pcn_top" / "results" / "asap7" / "pcn_top" / "base"
 FLOW_STAGES = ("6_final.v", "5_route.odb", "4_cts.odb", "3_place.odb")
 MACRO_MODEL = REPO / "sim" / "fakeregfile_64x64.sv"
 WRITE_NETLIST = REPO / "scripts" / "scan" / "write_netlist.tcl"
-THREADS = 4
+THREADS = 2
 
 PASSED = 0
 FAILED = 1
