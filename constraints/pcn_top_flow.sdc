@@ -99,12 +99,22 @@ set_input_delay {*}$trace_outside -min 0 [get_ports {probe[*]}]
 set_output_delay {*}$trace_outside -max $lane_output_max $lane_ports
 set_output_delay {*}$trace_outside -min 0 $lane_ports
 
-set_input_delay {*}$trace_outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$trace_outside -min 0 [get_ports {scan_in[*]}]
+# Chains 0 to 31 run on trace_clk. Chain 32 takes its ports under FABRIC PORTS.
+set trace_scan_in {}
+set trace_scan_out {}
+for {set chain 0} {$chain < 32} {incr chain} {
+    lappend trace_scan_in "scan_in\[$chain\]"
+    lappend trace_scan_out "scan_out\[$chain\]"
+}
+set trace_scan_in [get_ports $trace_scan_in]
+set trace_scan_out [get_ports $trace_scan_out]
+
+set_input_delay {*}$trace_outside -max $scan_budget $trace_scan_in
+set_input_delay {*}$trace_outside -min 0 $trace_scan_in
 set_input_delay {*}$trace_outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$trace_outside -min 0 [get_ports scan_en]
-set_output_delay {*}$trace_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$trace_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$trace_outside -max $scan_budget $trace_scan_out
+set_output_delay {*}$trace_outside -min 0 $trace_scan_out
 
 # scan_en is static in each mode (interface specification, Test mode), and the
 # flow leaves it free only so that shift paths get hold repair. Its setup is
@@ -133,6 +143,13 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max $ahb_budget $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
+# Chain 32 holds the fabric_clk flops, so its ports are timed on fabric_clk,
+# with the scan budget of the other chains.
+set_input_delay {*}$fabric_outside -max $scan_budget [get_ports {scan_in[32]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[32]}]
+set_output_delay {*}$fabric_outside -max $scan_budget [get_ports {scan_out[32]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[32]}]
+
 # prb_pwr_ack is asynchronous and is placed on fabric_clk for the same reason.
 set_input_delay {*}$fabric_outside 0 [get_ports prb_pwr_ack]
 
@@ -152,9 +169,9 @@ set_false_path -hold -from [get_clocks trace_clk] -to $into_fabric
 # The clamps on the tile scan outputs take the isolation enable, a fabric
 # register that changes only while the tiles are held in reset. Output ports
 # have no delay yet when the crossings are queried, so these are named here.
-set_max_delay $pcn_trace_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_ports {scan_out[*]}]
+set_max_delay $pcn_trace_period -ignore_clock_latency -from [get_clocks fabric_clk] -to $trace_scan_out
 # The clocks are asynchronous, so a hold check across them means nothing.
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_clocks fabric_clk] -to $trace_scan_out
 
 # fabric_rst_n also clears the trace-side copy of the fabric reset, whose
 # release is synchronized again, so it gets its AHB budget plus one trace period.
@@ -175,4 +192,25 @@ foreach {port clock period} [list \
     set_max_delay $period -ignore_clock_latency -from [get_ports $port] -to [get_clocks $clock]
     # An asynchronous input has no hold relation to the clock that samples it.
     set_false_path -hold -from [get_ports $port] -to [get_clocks $clock]
+}
+
+# TEST BYPASS
+# The flow leaves scan_mode free, so the reset ports and prb_pwr_ack also reach
+# the registers behind the bypass muxes, paths that only shift mode has. They
+# get the shift mode's bound, and the synchronizers' reset pins, which mission
+# mode times, keep the bound above.
+if {$pcn_mode eq "flow"} {
+    set shift_period 10000
+    foreach {port clock period shift_bound} [list \
+            trace_rst_n trace_clk $pcn_trace_period $shift_period \
+            trace_rst_n fabric_clk $pcn_fabric_period $shift_period \
+            fabric_rst_n trace_clk [expr {$ahb_budget + $pcn_trace_period}] [expr {$ahb_budget + $shift_period}]] {
+        # Paths through the test bypass exist in shift mode alone, at 100 MHz.
+        set_max_delay $shift_bound -ignore_clock_latency -from [get_ports $port] -to [get_clocks $clock]
+        # Mission mode reaches only the asynchronous pins of the reset synchronizers.
+        set_max_delay $period -ignore_clock_latency -from [get_ports $port] \
+            -to [all_registers -clock $clock -async_pins]
+    }
+    # In mission mode prb_pwr_ack reaches no trace_clk register.
+    set_max_delay $shift_period -ignore_clock_latency -from [get_ports prb_pwr_ack] -to [get_clocks trace_clk]
 }

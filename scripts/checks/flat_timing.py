@@ -1,9 +1,11 @@
 import argparse
 import json
+import re
 import sys
 import time
 from pathlib import Path
 
+import kit
 from kit import (BUILD, CORNERS, FAILED, HERE, MODES, NOT_RUN, PASSED, REPO, CannotRun, block_instances,
                  corner_libraries, number, read_facts, run_tool, say, signoff_run, tcl_list)
 
@@ -70,6 +72,7 @@ def summarise(name, level, mode, corner, sdc, blocks, facts, seconds, args):
     slack = {}
     boundary = []
     notes = []
+    misses = []
     for fact in facts:
         if fact[0] == "slack":
             slack[fact[1]] = (number(fact[2], f"{fact[1]} slack"), number(fact[3], f"{fact[1]} TNS"))
@@ -78,13 +81,27 @@ def summarise(name, level, mode, corner, sdc, blocks, facts, seconds, args):
         elif fact[0] == "unannotated" and fact[1] != "0":
             raise CannotRun(f"{fact[1]} loaded nets have no parasitics, for example {' '.join(fact[2:])}")
         elif fact[0] == "reference":
-            notes.append(f"{fact[1]} port delays count from {fact[2]}")
+            if fact[3] != "0":
+                raise CannotRun(f"{fact[1]} port delays count from {fact[2]}, inside a block copy")
+            note = f"{fact[1]} port delays count from {fact[2]}"
+            theirs = signoff_reference(args, mode, corner, fact[1])
+            if theirs:
+                note += ", as in sign-off" if theirs == fact[2] else f", in sign-off from {theirs}"
+            notes.append(note)
+        elif fact[0] == "arrival":
+            here = number(fact[2], f"{fact[1]} mean arrival")
+            note = f"{fact[1]} mean arrival {here:.1f} ps"
+            theirs = signoff_figure(args, f"clock_arrival_{fact[1]}_{mode}_{corner}_ns")
+            if theirs is not None:
+                note += f", {theirs * 1000:.1f} ps in sign-off"
+                if abs(here - theirs * 1000) > AGREEMENT_PS:
+                    misses.append(f"{fact[1]} mean arrival differs from sign-off by {here - theirs * 1000:.1f} ps")
+            notes.append(note)
         elif fact[0] == "cells":
             notes.append(f"{fact[1]} cells linked")
     if set(slack) != {"setup", "hold"}:
         raise CannotRun("the session gave no worst setup or hold slack")
 
-    misses = []
     lines = [f"Flat timing of pcn_{level}, mode {mode}, corner {corner} ({seconds:.0f} s)",
              f"SDC {sdc}", ""]
     lines.append(f"{'Check':<8} {'Worst slack (ps)':>17} {'TNS (ps)':>10}  Result")
@@ -96,7 +113,7 @@ def summarise(name, level, mode, corner, sdc, blocks, facts, seconds, args):
         lines.append(f"{check:<8} {worst:17.1f} {total:10.1f}  {result}")
 
     lines += ["", f"{'Boundary':<10} {'Way':<5} {'Check':<6} {'Slack (ps)':>11} {'Loads':>6}  Worst load pin"]
-    expected = len(blocks or ["ports"]) * 4
+    expected = (len(blocks) + 1) * 4
     if len(boundary) != expected:
         raise CannotRun(f"the session gave {len(boundary)} boundary figures, {expected} were expected")
     for group, direction, check, *rest in boundary:
@@ -125,8 +142,37 @@ def summarise(name, level, mode, corner, sdc, blocks, facts, seconds, args):
     return lines, misses
 
 
+# SIGN-OFF FIGURES
+def signoff_reference(args, mode, corner, clock):
+    """The register pin that sign-off's own session took for the clock's port delays."""
+    if args.sdc:
+        return None
+    run = Path(args.top_run if args.level == "top" else args.tile_run)
+    path = run / "timing" / mode / corner / "effective.sdc"
+    if not path.is_file():
+        return None
+    pattern = re.compile(r"-clock \[get_clocks \{" + re.escape(clock) + r"\}\].*-reference_pin \[get_pins \{([^}]+)\}\]")
+    with open(path) as text:
+        for line in text:
+            found = pattern.search(line)
+            if found:
+                return found.group(1)
+    return None
+
+
+def signoff_figure(args, key):
+    """A figure of the level's sign-off run, or None when the run has none or another SDC is read."""
+    if args.sdc:
+        return None
+    report = signoff_run(args.top_run if args.level == "top" else args.tile_run)["report"]
+    if not report.is_file():
+        return None
+    return json.loads(report.read_text()).get("figures", {}).get(key)
+
+
 # MAIN
 def main():
+    global OUT
     parser = argparse.ArgumentParser(description="Flat timing across the tile copies and the top.")
     parser.add_argument("--level", choices=("top", "tile"), default="top",
                         help="top: both netlists with every tile copy; tile: the tile alone")
@@ -137,7 +183,11 @@ def main():
     parser.add_argument("--sdc", help="read this SDC in place of the mode's own (one mode only)")
     parser.add_argument("--paths", type=int, default=10, help="worst paths written for each check")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each session")
+    parser.add_argument("--threads", type=int, default=kit.THREADS, help="threads of each session")
+    parser.add_argument("--out", default=str(OUT), help="folder for the reports")
     args = parser.parse_args()
+    OUT = Path(args.out).resolve()
+    kit.THREADS = args.threads
     if args.sdc and len(args.mode) != 1:
         raise CannotRun("--sdc stands for one mode, so name exactly one with --mode")
 

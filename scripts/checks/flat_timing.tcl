@@ -32,10 +32,45 @@ proc read_parasitics {} {
 }
 read_parasitics
 
+# BLOCK COPIES
+proc in_block {name} {
+    foreach block $::env(FLAT_BLOCKS) {
+        if {[string first "$block/" $name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # CONSTRAINTS
+# Sign-off reads each tile by its Liberty view, so the SDC's port delays count from
+# the mean clock arrival at the top's own registers. The helper that the SDC sources
+# takes that mean over sta::all_registers, which here holds every tile register too,
+# so while the SDC is read the command leaves out the registers of the block copies.
 set ::clock_tree_built 1
 cd $::env(FLAT_ROOT)
+if {[llength $::env(FLAT_BLOCKS)]} {
+    rename ::sta::all_registers ::sta::all_registers_unfiltered
+    proc ::sta::all_registers {args} {
+        set found {}
+        foreach object [::sta::all_registers_unfiltered {*}$args] {
+            if {![in_block [get_full_name $object]]} {
+                lappend found $object
+            }
+        }
+        return $found
+    }
+}
 source $::env(FLAT_SDC)
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+        fact arrival [get_name $clock] [mean_clock_arrival [get_name $clock]]
+    }
+}
+if {[llength $::env(FLAT_BLOCKS)]} {
+    rename ::sta::all_registers ""
+    rename ::sta::all_registers_unfiltered ::sta::all_registers
+}
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
         set_propagated_clock $clock
@@ -50,7 +85,8 @@ read_parasitics
 
 if {[array exists ::clock_arrival::chosen]} {
     foreach key [array names ::clock_arrival::chosen] {
-        fact reference {*}[split $key ,]
+        lassign [split $key ,] clock pin
+        fact reference $clock $pin [in_block $pin]
     }
 }
 
@@ -125,14 +161,14 @@ foreach block $blocks {
         }
     }
 }
-if {![llength $blocks]} {
-    set blocks ports
-    foreach port [all_inputs -no_clocks] {
-        dict lappend crossings "ports into" {*}[loads [[[sta::get_port_pin $port] term] net]]
-    }
-    foreach port [all_outputs] {
-        dict lappend crossings "ports out" [sta::get_port_pin $port]
-    }
+
+# The level's own ports form the last group, at the top too.
+lappend blocks ports
+foreach port [all_inputs -no_clocks] {
+    dict lappend crossings "ports into" {*}[loads [[[sta::get_port_pin $port] term] net]]
+}
+foreach port [all_outputs] {
+    dict lappend crossings "ports out" [sta::get_port_pin $port]
 }
 
 set worst {}
