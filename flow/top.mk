@@ -129,6 +129,30 @@ TOP_TILE_GDS ?= $(TOP_TILE_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_TILE_GDS)
 	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(TOP_TILE_GDS)
 
+# ECO
+# The eco variant starts from the routed top of the base variant and repairs
+# what the routed extraction shows (hold, slew, setup), routes the top again and
+# writes its own 6_final.odb and GDS. The base variant stays as it was, so
+# sign-off can be pointed at either. The hold margin covers the change in
+# the routed parasitics, since every net is routed again (eco.tcl).
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/pcn_top/eco
+TOP_ECO_HOLD_MARGIN ?= 10
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/connect_supplies.tcl
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ORFS) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+# The final report takes the SDC of the fill step, as in the base variant.
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_FLOW)/final_rc.tcl
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TILE_GDS)
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds ADDITIONAL_GDS=$(TOP_TILE_GDS)
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
 # CHECKS
 # check_top_floorplan.py holds the placed top to its floorplan targets and
 # check_supplies.tcl counts every supply pin. Both exit non-zero on a miss.

@@ -79,7 +79,16 @@ repair_timing_helper -setup
 # repair alone and barred again afterwards.
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
+
+# The estimates here and at global route put long wires into the SRAM inputs
+# up to 30 ps slower than the routed extraction at the fast corner, which left
+# two address pins 0.8 ps short at sign-off. Their hold is repaired with 20 ps
+# more uncertainty than the clock's own 8 ps, which replaces it on these pins,
+# and set back afterwards. The inputs keep over 450 ps of setup slack.
+set ram_clock_pins [lmap entry $::pcn_ram_clocks { get_pins [lindex $entry 0]/[lindex $entry 1] }]
+set_clock_uncertainty -hold 28 $ram_clock_pins
 repair_timing_helper -hold
+unset_clock_uncertainty -hold $ram_clock_pins
 set_dont_use $delay_cells
 
 detailed_placement
