@@ -3,8 +3,8 @@ design = "designs/pcn_top.json"
 
 [files]
 synth = "build/pcn_top/results/asap7/pcn_top/base/1_2_yosys.v"
-odb = "build/pcn_top/results/asap7/pcn_top/base/6_final.odb"
-gds = "build/pcn_top/results/asap7/pcn_top/base/6_final.gds"
+odb = "build/pcn_top/results/asap7/pcn_top/eco/6_final.odb"
+gds = "build/pcn_top/results/asap7/pcn_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -96,12 +96,6 @@ scheme = "static"
 from = ["u_pwr_ctrl.iso_q"]
 to = ["u_cfg_engine.readback", "u_delay_line_*.wdata_q"]
 reason = "the isolation enable changes only while the tiles are held in reset and the lanes are disabled, so the clamps it drives are static whenever their outputs are sampled"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_slave.write_addr*"]
-to = ["scan_out"]
-reason = "the fabric_clk chain ends at scan_out[32], which the tester reads in shift mode only, where every chain runs on one clock"
 
 # PORT BUDGETS
 # The locked limits give the functional budgets of the probe, lane and AHB ports.

@@ -8,7 +8,9 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 
-FLAT_TIMING = $(PYTHON) $(CHECKS_DIR)/flat_timing.py
+# FLAT_ARGS passes --out, --threads or --corner to every flat timing run.
+FLAT_ARGS ?=
+FLAT_TIMING = $(PYTHON) $(CHECKS_DIR)/flat_timing.py $(FLAT_ARGS)
 LEVEL_CHECKS = $(PYTHON) $(CHECKS_DIR)/level_checks.py
 
 # The spoiled copies are made from the tile's sign-off run and the newest top database.
@@ -28,9 +30,11 @@ spoil = FLOW_HOME=$(FLOW_HOME) SPOIL_DB=$(1) SPOIL_KIND=$(2) SPOIL_OUT=$(3) \
 
 # SIGN-OFF RUNS
 # signoff exits 0 on OPEN and PARTIAL too, and only SIGNOFF PASS is signed off.
+# SIGNOFF_RECORD = --record writes the run's figures into runs/signoff.csv.
+SIGNOFF_RECORD ?=
 tile-signoff top-signoff: %-signoff:
 	@mkdir -p $(CHECKS_BUILD)
-	set -o pipefail; $(SIGNOFF) run signoff/pcn_$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/pcn_$* \
+	set -o pipefail; $(SIGNOFF) run signoff/pcn_$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/pcn_$* \
 	    | tee $(CHECKS_BUILD)/pcn_$*_signoff.log
 	tail -n 1 $(CHECKS_BUILD)/pcn_$*_signoff.log | grep -q '^SIGNOFF PASS '
 
@@ -77,9 +81,16 @@ level-checks-mutants:
 # SIGN-OFF
 # Every step runs whatever the ones before it gave, and the target fails at the end if
 # any step failed. Each step's output is kept in build/checks/signoff/.
-SIGNOFF_BUILD := tile-gds top-gds
+SIGNOFF_BUILD := tile-gds top-eco
 SIGNOFF_STEPS := tile-signoff top-signoff flat-timing level-checks \
-    tile-scan-sim top-scan-sim clamp-sim reset-x-sim ir-report
+    tile-scan-sim top-scan-sim clamp-sim reset-x-sim ir-report handoff
+
+# Every own check reads the final databases: the tile's and the top's ECO variant.
+SIGNOFF_TILE_DB := $(CHECKS_ROOT)/build/pcn_tile/results/asap7/pcn_tile/base/6_final.odb
+SIGNOFF_TOP_DB := $(CHECKS_ROOT)/build/pcn_top/results/asap7/pcn_top/eco/6_final.odb
+SIGNOFF_VARS := SCAN_TILE_DB=$(SIGNOFF_TILE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB) \
+    CLAMP_DESIGN=$(SIGNOFF_TOP_DB) RESET_X_DESIGN=$(SIGNOFF_TOP_DB) RESET_X_TILE=$(SIGNOFF_TILE_DB) \
+    IR_FINAL_DB=$(SIGNOFF_TOP_DB) HANDOFF_TOP_VARIANT=eco
 
 signoff:
 	@mkdir -p $(CHECKS_BUILD)/signoff
@@ -87,7 +98,7 @@ signoff:
 	@set -o pipefail; for step in databases $(SIGNOFF_STEPS); do \
 	    targets=$$step; \
 	    if [ $$step = databases ]; then targets="$(SIGNOFF_BUILD)"; fi; \
-	    $(MAKE) --no-print-directory $$targets 2>&1 | tee $(CHECKS_BUILD)/signoff/$$step.log; \
+	    $(MAKE) --no-print-directory $$targets $(SIGNOFF_VARS) 2>&1 | tee $(CHECKS_BUILD)/signoff/$$step.log; \
 	    echo "$$step $$?" >> $(CHECKS_BUILD)/signoff/steps.txt; \
 	done
 	@status=0; echo; printf '%-14s %s\n' Step Result; \
