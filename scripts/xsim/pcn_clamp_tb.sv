@@ -291,10 +291,9 @@ module pcn_clamp_tb;
     ahb_hwdata = '0;
 
     // SCAN PRELOAD
-    // In a netlist the scan outputs come from the last top flop of each chain, and one
-    // without a reset would stay unknown and hide whether the clamps hold. Every chain is
-    // therefore filled with zeros first, in scan mode with the ack low so that the clamps
-    // stay closed. Any unknown value seen later has then come from the tiles.
+    // Every chain is filled with zeros first, in scan mode with the ack low so that the
+    // clamps stay closed, and every scan output must be known at the end of it. Any
+    // unknown value seen later has then come from the tiles.
     scan_mode = 1'b1;
     scan_en = 1'b1;
     repeat (PRELOAD_CYCLES) @(negedge fabric_clk);
