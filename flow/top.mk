@@ -169,7 +169,7 @@ $(TOP_CHECK_STAMP): $(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_FLOW_COPIES) $(TOP_CHEC
 	touch $@
 
 # The check must also fail, with the expected misses, on a copy of the placed
-# top with five faults in its floorplan and chains.
+# top with six faults in its floorplan and chains.
 $(TOP_CHECKS)/spoiled.ok: $(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_FLOW)/spoil_floorplan.tcl $(TOP_CHECK_SCRIPT)
 	@mkdir -p $(@D)
 	CHECK_DB=$(TOP_RESULTS)/$(TOP_CHECK_DB) SPOILED_DB=$(TOP_CHECKS)/spoiled.odb $(TOP_ORFS) run \
@@ -178,7 +178,8 @@ $(TOP_CHECKS)/spoiled.ok: $(TOP_RESULTS)/$(TOP_CHECK_DB) $(TOP_FLOW)/spoil_floor
 	        RUN_SCRIPT=$(TOP_CHECK_SCRIPT) RUN_LOG_NAME_STEM=check_spoiled; then \
 	    echo "check_top_floorplan.py passed a spoiled floorplan"; exit 1; \
 	fi
-	for text in 'u_tile_5 is R0, not MX' 'channel east of u_tile_2' 'is MX, not R0 or MY' 'port probe\[0\] is 1.000 um off' 'has no SI'; do \
+	for text in 'u_tile_5 is R0, not MX' 'channel east of u_tile_2' 'is MX, not R0 or MY' 'port probe\[0\] is 1.000 um off' 'has no SI' \
+	        'u_delay_line_6.* has its pins facing away'; do \
 	    grep -q "MISS .*$$text" $(TOP_LOGS)/check_spoiled.log || { echo "no miss for: $$text"; exit 1; }; \
 	done
 	touch $@

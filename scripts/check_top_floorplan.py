@@ -115,13 +115,19 @@ for t, inst in sorted(rams.items()):
         miss(f"{name} ({um(box.xMin()):.2f} to {um(box.xMax()):.2f}) is not under the lane pins of "
              f"u_tile_{t} ({um(lane_low):.2f} to {um(lane_high):.2f})")
 
-    cells = [c.getBBox() for c in block.getInsts()
-             if c.getName().startswith(f"u_delay_line_{t}.") and c is not inst and c.isPlaced()
-             and not c.getMaster().isBlock()]
+    # The cells on the macro's signal nets straddle its pin edge after global
+    # placement, so the pin edge must face the side of the macro's centre where
+    # most of them lie.
+    cells = [other.getInst().getBBox() for iterm in inst.getITerms()
+             if iterm.getNet() is not None and iterm.getNet().getSigType() == "SIGNAL"
+             for other in iterm.getNet().getITerms()
+             if other.getInst() is not inst and other.getInst().isPlaced()
+             and not other.getInst().getMaster().isBlock()]
     if cells:
         x = sorted(centre(c)[0] for c in cells)[len(cells) // 2]
+        middle = (box.xMin() + box.xMax()) / 2
         pin_side_west = inst.getOrient() == "R0"
-        if (x > box.xMin()) if pin_side_west else (x < box.xMax()):
+        if (x > middle) if pin_side_west else (x < middle):
             miss(f"{name} has its pins facing away from its delay-line cells")
 
 # LEGALITY OF BLOCKS

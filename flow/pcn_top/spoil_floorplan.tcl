@@ -9,7 +9,7 @@ proc while_unfixed {inst script} {
 }
 
 # FAULTS
-# Five faults that check_top_floorplan.py must find.
+# Six faults that check_top_floorplan.py must find.
 
 # south tile turned to face north
 set tile [$block findInst u_tile_5]
@@ -33,6 +33,17 @@ foreach inst [$block getInsts] {
             set box [$inst getBBox]
             $inst setOrient MX
             $inst setLocation [$box xMin] [$box yMin]
+        }
+    }
+}
+
+# macro turned so that its pins face away from its cells
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64" && [string match u_delay_line_6.* [$inst getName]]} {
+        while_unfixed $inst {
+            set box [$inst getBBox]
+            $inst setOrient MY
+            $inst setLocation [$box xMax] [$box yMin]
         }
     }
 }
