@@ -167,11 +167,14 @@ set_max_delay $pcn_fabric_period -ignore_clock_latency -from [get_clocks trace_c
 set_false_path -hold -from [get_clocks trace_clk] -to $into_fabric
 
 # The clamps on the tile scan outputs take the isolation enable, a fabric
-# register that changes only while the tiles are held in reset. Output ports
-# have no delay yet when the crossings are queried, so these are named here.
-set_max_delay $pcn_trace_period -ignore_clock_latency -from [get_clocks fabric_clk] -to $trace_scan_out
-# The clocks are asynchronous, so a hold check across them means nothing.
-set_false_path -hold -from [get_clocks fabric_clk] -to $trace_scan_out
+# register that changes only while the tiles are held in reset. Only the flow
+# has this path: the sign-off modes hold scan_mode, whose gate in front of each
+# scan_out blocks it in func, and shift takes the enable from prb_pwr_ack.
+if {$pcn_mode eq "flow"} {
+    set_max_delay $pcn_trace_period -ignore_clock_latency -from [get_clocks fabric_clk] -to $trace_scan_out
+    # The clocks are asynchronous, so a hold check across them means nothing.
+    set_false_path -hold -from [get_clocks fabric_clk] -to $trace_scan_out
+}
 
 # fabric_rst_n also clears the trace-side copy of the fabric reset, whose
 # release is synchronized again, so it gets its AHB budget plus one trace period.
