@@ -346,8 +346,12 @@ sit in the spine directly under its lane pins, for the north tiles in the upper 
 for the south tiles in the lower half. The lane, configuration and clock pins occupy the
 middle of the inner edge of each tile. The control units (``pcn_ahb_slave``,
 ``pcn_regs``, ``pcn_pwr_ctrl``) and the clock entry sit at the west end.
-``pcn_lane_out`` sits at the east end, and the 513 output pins are spread along the east
-edge.
+The 513 output pins are spread along the east edge. The output registers of
+``pcn_lane_out`` are left to the timing-driven placer, which puts each tile's 64
+registers near its delay line, between x = 108 and 360 um. A fence that held them within
+6 um of the east edge (run ``top_lane_fence``) gave a more even clock-to-output across
+the bus, but cost 34 ps of setup at placement, and the lane ports meet their budget with
+208 ps to spare without it. Port skew is within its limit either way.
 
 The spine holds about 6,900 cells and the eight macros, some 3,000 um² in 41,000 um².
 This low density leaves room for the lane repeaters and for hold buffers.
