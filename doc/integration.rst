@@ -6,7 +6,35 @@ needs two supplies, VDD for the always-on top and VDD_PRB for the tiles, and a c
 VSS. VDD_PRB is switched by the system power controller through a request and acknowledge
 pair. Software controls the block through the AHB-Lite slave on ``fabric_clk``. The
 ports, registers and their timing rules are specified in the Amberjack-PCN interface.
-These notes cover what the system around the block must do.
+These notes give what the chip around the block must provide and what the hand-off views
+contain.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Voltage
+     - Feeds
+     - Bumps
+   * - VDD
+     - 0.7 V, always on
+     - The top's logic, the isolation clamps and the eight SRAM macros
+     - 8
+   * - VDD_PRB
+     - 0.7 V, switched outside the block
+     - The eight tiles and the probe buffer strips along the north and south edges
+     - 16
+   * - VSS
+     - 0 V
+     - Both domains
+     - 24
+
+No signal between the supplies needs a level shifter, since both are at 0.7 V.
+The block contains no power switch. The probe ports enter buffers on VDD_PRB, and every
+tile output reaches the top through a clamp on VDD.
 
 Power sequence
 --------------
@@ -43,8 +71,8 @@ behind the handshake are in the Amberjack-PCN interface, section Power states.
      -
    * - Ack falls while ON, or while isolation is being released
      - asserts isolation, the tile reset and the disarm at once, sets
-       ``IRQ_STATUS.pwr_error`` and raises ``stat_irq``, then drops the request and
-       waits for the ack to be low
+       ``IRQ_STATUS.pwr_error`` (which raises ``stat_irq`` while its enable is set, as
+       after reset), then drops the request and waits for the ack to be low
      - may remove the rail
 
 The controller must not raise the ack before the rail is in regulation, and must lower it
@@ -56,6 +84,44 @@ request low, and it also waits for a low ack before it requests the rail.
 An ack fall while ON is treated as a supply failure. The capture stops, and the tile
 selections are lost. Software must clear ``IRQ_STATUS.pwr_error``, wait for OFF, and then
 go through the whole power-up and load sequence again.
+
+Power intent
+------------
+
+The power intent of ``pcn_top`` is written in UPF 2.1 and goes with the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Declared
+   * - Power domains
+     - ``PD_TOP``, the default domain (``-include_scope``), and ``PD_PRB``, which holds
+       ``u_tile_0`` to ``u_tile_7``
+   * - Supply ports and nets
+     - VDD, VDD_PRB and VSS, each port on the net of its name
+   * - Supply sets
+     - ``SS_TOP`` (VDD, VSS) as the primary supply of ``PD_TOP`` and ``SS_PRB``
+       (VDD_PRB, VSS) as the primary supply of ``PD_PRB``
+   * - Power states
+     - ``SS_TOP`` ON at 0.7 V, ``SS_PRB`` ON at 0.7 V and OFF
+   * - Isolation
+     - ``iso_prb_outputs`` on the outputs of ``PD_PRB``, with ``-no_isolation``
+   * - Level shifting
+     - ``ls_prb`` in both directions of ``PD_PRB``, with ``-no_shift``
+   * - Power switches and retention
+     - none
+
+The isolation is the design's own clamp, ``pcn_iso_clamp``. Kit AND gates in ``PD_TOP``
+hold every tile output at 0 while the isolation enable from ``pcn_pwr_ctrl`` is asserted.
+That is 69 gates a tile (64 lanes, ``cfg_out`` and four ``scan_out``) and 552 in all. The
+UPF tells tools to insert no isolation cells of their own. The clamp value of 0 is
+therefore fixed by the netlist and not by a ``-clamp_value`` option. Inputs into
+``PD_PRB`` need no isolation. Nothing is retained across a power-down, and the tile
+selections must be reloaded after every power-up.
+
+The probe buffer strips are placed in the ``PD_PRB`` regions and tied to VDD_PRB by the
+flow, but the UPF lists only the tiles in ``PD_PRB`` (see Known limits).
 
 Software sequence
 -----------------
@@ -85,13 +151,175 @@ Power-down:
 #. Write ``ARM`` = 0 if the capture is armed.
 #. Write ``PWR`` = 0 and poll ``STATUS.pwr_state`` until it shows OFF.
 
-Memory BIST can be run in any power state while the capture is not armed. Write
-``BIST_START`` = 1, wait for ``IRQ_STATUS.bist_done`` or ``stat_bist_done``, and read
-``STATUS.bist_fail`` and ``STATUS.bist_fail_mask``.
-
 A write that is refused ends with ERROR and sets its bit in ``IRQ_STATUS``. The cases are
 listed in the Amberjack-PCN interface, section Requests that meet. After a trace reset
 alone, software must reload the chains of the tiles that were being loaded.
+
+Memory BIST
+-----------
+
+``pcn_mbist`` runs March C- on the eight delay-line macros in parallel at ``trace_clk``.
+Software starts it by writing ``BIST_START`` = 1 while the capture is not armed, no BIST
+is running and ``STATUS.trace_reset`` is clear. Any other start ends with ERROR and sets
+``IRQ_STATUS.bist_refused``. BIST runs in any power state, since the macros are on VDD,
+and a run takes under 1,000 ``trace_clk`` cycles. Software then waits for
+``IRQ_STATUS.bist_done`` or ``stat_bist_done`` and reads the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register bit or pin
+     - Meaning
+   * - ``STATUS.bist_running`` (bit 6)
+     - Set by an accepted start, cleared when the result arrives
+   * - ``STATUS.bist_done`` (bit 7)
+     - Cleared by an accepted start, set once the new run's result has crossed into the
+       fabric domain
+   * - ``STATUS.bist_fail`` (bit 8)
+     - OR of the fail mask
+   * - ``STATUS.bist_fail_mask`` (bits 23:16)
+     - Bit ``t`` set when macro ``t`` returned a wrong word in this run
+   * - ``IRQ_STATUS.bist_done`` (bit 1)
+     - Set with ``STATUS.bist_done``, raises ``stat_irq`` while ``IRQ_ENABLE`` bit 1 is
+       set
+   * - ``stat_bist_done``, ``stat_bist_fail``
+     - Registered copies of ``STATUS.bist_done`` and ``STATUS.bist_fail`` on
+       ``fabric_clk``
+
+A trace reset during a run ends it with ``bist_done`` and ``bist_running`` both 0, and
+software must start it again.
+
+Clocks and resets
+-----------------
+
+``trace_clk`` and ``fabric_clk`` enter on the west edge and need no phase relation. Both
+clocks must run while either reset is asserted.
+
+- ``fabric_rst_n`` is the AHB HRESETn. It may be asserted at any time and must be
+  released on a rising edge of ``fabric_clk``.
+- ``trace_rst_n`` may be asserted and released at any time.
+- Each reset must stay low for at least the minimum length given in the Amberjack-PCN
+  interface, section Clocks and resets (Minimum reset lengths).
+- The resets may be applied alone or together, and the order of their release is free.
+
+The ``trace_clk`` tree of the routed top reaches its registers 397 ps after the port on
+average at SS, with 39.5 ps of skew (run ``top_route``). The Liberty views carry the
+insertion delay of each level.
+
+Timing budgets
+--------------
+
+Each mode has an SDC of its own, which sets the clock periods and the case analysis and
+then sources the flow SDC of its level. ``func`` is mission mode and ``shift`` is scan
+shift. Read alone, the flow SDC is the flow's own mode, with both clocks at speed and the
+scan controls free. The Liberty views are written from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Setup uncertainty, func and shift
+     - Hold uncertainty
+   * - ``trace_clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 30 ps
+     - 8 ps
+   * - ``fabric_clk``
+     - 4.0 ns
+     - 10 ns
+     - 120 ps, 300 ps
+     - 8 ps
+
+``func`` holds ``scan_en`` and ``scan_mode`` at 0, and ``shift`` holds both at 1. Both
+levels derate cells and nets by 5% early and late, and the SRAM macro by 10%, because it
+has only a typical model.
+
+A port budget is the delay that the chip may spend outside the block. It counts from the
+mean arrival of the port's clock at the top's registers, which the SDC takes as its
+reference pin once the clock tree is built. Every minimum delay is 0. The budgets assume
+a ``BUFx2_ASAP7_75t_L`` driving each input, the clock ports included, and 4 fF on each
+output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports of ``pcn_top``
+     - Clock
+     - func
+     - shift
+   * - ``probe[8191:0]`` (input)
+     - ``trace_clk``
+     - 450 ps
+     - 450 ps
+   * - ``trace_lane[511:0]``, ``trace_valid`` (output)
+     - ``trace_clk``
+     - 400 ps
+     - 400 ps
+   * - AHB-Lite inputs, ``fabric_rst_n``
+     - ``fabric_clk``
+     - 2.0 ns
+     - 2.0 ns
+   * - AHB-Lite outputs, ``prb_pwr_req``, ``stat_irq``, ``stat_bist_done``,
+       ``stat_bist_fail``
+     - ``fabric_clk``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - ``trace_clk``
+     - 300 ps
+     - 3.0 ns
+   * - ``scan_in[32]``, ``scan_out[32]``
+     - ``fabric_clk``
+     - 300 ps
+     - 3.0 ns
+   * - ``scan_en``, ``scan_mode``
+     - none
+     - held at 0
+     - held at 1
+
+The scan budget is 30% of the ``trace_clk`` period in both modes. The tile chains take
+half of the cycle at their ends, and the rest goes to the clamps and wiring.
+
+``trace_rst_n`` and ``prb_pwr_ack`` are asynchronous. Their paths are bounded by the
+period of the clock that samples them, with no hold check, and ``fabric_rst_n`` reaches
+the trace domain within its AHB budget plus one ``trace_clk`` period. The clock crossings
+inside the block are bounded in the same way, by one period of the capturing clock, and
+the mode files name their endpoints. A flat timing run of the chip must therefore read
+the mode files and not only the port budgets.
+
+The tile's budgets follow from the top's and are met by the routed tile. They matter only
+to a flow that times the tile on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports of ``pcn_tile``
+     - Minimum
+     - Maximum, func
+     - Maximum, shift
+   * - ``probe[1023:0]`` (input)
+     - 8 ps
+     - 550 ps
+     - 550 ps
+   * - ``cfg_shift``, ``cfg_in``, ``cfg_update``, ``trace_rst_n``, ``scan_en``,
+       ``scan_mode`` (input)
+     - 0
+     - 500 ps
+     - 500 ps
+   * - ``lane[63:0]``, ``cfg_out`` (output)
+     - 0
+     - 450 ps
+     - 450 ps
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 0
+     - 500 ps
+     - 5.0 ns
+
+The 8 ps minimum on the probes is the delay of the strip's ``BUFx2_ASAP7_75t_L``,
+unloaded at FF and derated, which the driving cell model leaves out.
 
 Scan mode
 ---------
@@ -110,42 +338,116 @@ While ``scan_mode`` is asserted:
 - The resets come directly from ``trace_rst_n`` and ``fabric_rst_n``, since each reset
   synchronizer is bypassed.
 
+With ``scan_mode`` = 0, every ``scan_out`` bit reads 0, from power-up and through reset,
+because each chain reaches its port through an AND with ``scan_mode``.
+
 ``scan_mode`` and ``scan_en`` are static within each mode. Shift runs at 100 MHz on both
-clock ports. The chain layout is in the Amberjack-PCN plan, section Test.
+clock ports, and the clock gates take ``scan_en`` as their test enable. After every
+change of ``scan_en``, at least ten ``trace_clk`` cycles must pass before the first
+``trace_clk`` or ``fabric_clk`` edge whose shift or capture result is used, because the
+paths from ``scan_en`` are timed as ten-cycle multicycle paths.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``trace_clk`` and ``fabric_clk`` enter on the west edge and need no phase relation. Both
-clocks must run while either reset is asserted.
+   * - Chain
+     - Clock
+     - Contents
+   * - ``4*t + c`` (0 to 31)
+     - ``trace_clk``
+     - Chain ``c`` of tile ``t`` through its clamp, with a share of the top's
+       ``trace_clk`` flops
+   * - 32
+     - ``fabric_clk``
+     - The top's ``fabric_clk`` flops (AHB slave, registers, power control and the
+       fabric ends of the handshakes)
 
-- ``fabric_rst_n`` is the AHB HRESETn. It may be asserted at any time and must be
-  released on a rising edge of ``fabric_clk``.
-- ``trace_rst_n`` may be asserted and released at any time.
-- Each reset must stay low for at least the minimum length given in the Amberjack-PCN
-  interface, section Clocks and resets (Minimum reset lengths).
-- The resets may be applied alone or together, and the order of their release is free.
-
-The port budgets that the surrounding logic must meet are in the Amberjack-PCN plan,
-section Timing budget.
+Each tile chain holds 829 flops (run ``tile_k7_lvt_rvt``), so the tile chains set the
+shift time. In the routed top the chains take 345 to 922 shift cycles (run ``top_route``,
+``make top-scan-sim``), and 22 flops stay off them, the ten with an asynchronous set or
+clear and the twelve first stages of the data synchronizers.
 
 Pins and bumps
 --------------
+
+The die is 374.544 x 290.790 um. Tiles 0 to 3 form the north row from west to east and
+tiles 4 to 7 the south row, with the spine between them. North tiles are placed R0 and
+south tiles MX, so that the probe pins of every tile face the die edge and its lane pins
+face the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tiles
+     - Lower-left corners (um)
+     - Orientation
+   * - 0 to 3
+     - (20.304, 195.480), (106.272, 195.480), (192.240, 195.480), (278.208, 195.480)
+     - R0
+   * - 4 to 7
+     - (20.304, 6.210), (106.272, 6.210), (192.240, 6.210), (278.208, 6.210)
+     - MX
+
+Every pin of ``pcn_top`` is 0.24 um deep and sits on the die edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
+     - Layer
+     - Arrangement
    * - North
-     - ``probe[4095:0]`` (tiles 0 to 3), in line with the tile pins
+     - ``probe[4095:0]`` (tiles 0 to 3)
+     - M5 for even indices, M3 for odd
+     - Each port directly over the tile pin it feeds, with the tile pin's width, in
+       index order from west to east
    * - South
-     - ``probe[8191:4096]`` (tiles 4 to 7), in line with the tile pins
+     - ``probe[8191:4096]`` (tiles 4 to 7)
+     - M5 for even indices, M3 for odd
+     - As on the north edge
    * - East
-     - ``trace_lane``, ``trace_valid``
+     - ``trace_lane[511:0]``, ``trace_valid`` (513 pins)
+     - M4
+     - Across the spine at 0.192 um, from ``trace_lane[0]`` at the north end to
+       ``trace_lane[511]`` at the south end, with ``trace_valid`` between
+       ``trace_lane[255]`` and ``trace_lane[256]``
    * - West
      - ``trace_clk``, ``fabric_clk``, the resets, the AHB-Lite ports, ``prb_pwr_req``,
-       ``prb_pwr_ack``, the status outputs and the scan ports
+       ``prb_pwr_ack``, the status outputs, ``scan_mode``, ``scan_en``,
+       ``scan_in[32:0]`` and ``scan_out[32:0]`` (170 pins)
+     - M4
+     - Across the spine at 0.576 um, in dictionary order of their names from north to
+       south
+
+The east and west pins sit on M4 tracks. The probe ports alternate between layers
+because neighbours on M5 alone, 0.084 um apart, break its spacing and end-of-line rules at
+the die edge.
+
+The tile's own pins, in its R0 view, are these. A tile spreads its 1,024 probe pins evenly
+over its 73.926 um core width, each on a track of its layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of ``pcn_tile``
+     - Pins, west to east
+     - Layer
+   * - North (outer)
+     - ``probe[1023:0]``
+     - M5 for even indices, M3 for odd
+   * - South (inner)
+     - ``lane[31:0]``, ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``,
+       ``scan_out[1]``, ``cfg_shift``, ``cfg_in``, ``cfg_update``, ``trace_rst_n``,
+       ``trace_clk`` (at the middle), ``scan_en``, ``scan_mode``, ``cfg_out``,
+       ``scan_in[2]``, ``scan_out[2]``, ``scan_in[3]``, ``scan_out[3]``,
+       ``lane[63:32]``
+     - M5
+   * - Supplies
+     - VDD and VSS straps across the tile, outside the M6 bands
+     - M6
+
+The tile's views name its supply VDD. At the top it is connected to VDD_PRB.
 
 Bump assignment
 ~~~~~~~~~~~~~~~
@@ -199,37 +501,137 @@ micro-bumps at 50 um. The pad feeds the supply straps under it over its whole wi
 larger pad would not fit, because the outer columns of the present outline lie 12.3 um
 from the west and east edges of the die.
 
-Hand-off views
---------------
+The top's M9 is an even array of 1.6 um straps, 19 to a bump column, which alternate
+between the band's supply and VSS. Four or five straps under every pad carry the pad's
+own net. The IR sources of the top's sign-off (``make ir-sources``) put the feed points
+of each bump on those straps, 160 points for VDD, 328 for VDD_PRB and 520 for VSS, and
+they follow the table above.
 
-The Makefile builds each view from the routed databases of both levels.
+Routing over the tiles
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top places no cell over a tile and routes its signals there only in the M6 bands
+that each tile leaves free. A tile has 15 bands, each 30 M6 tracks (1.92 um) wide and
+running the full width of the tile. They repeat at the 5.76 um pitch of the tile's M6
+strap pairs, one midway between each two pairs. Counted from the tile's lane-pin edge,
+which faces the spine in both rows, band k (0 to 14) spans 3.504 + 5.76k to
+5.424 + 5.76k um. A lane may use a band for a run no longer than one tile between spine
+or channel repeaters.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Layer over a tile
+     - Used by
+   * - M1 to M5
+     - The tile alone
+   * - M6
+     - The tile's supply straps and routing, except in the 15 bands, which are left to
+       the top's signals
+   * - M7
+     - The top's VDD_PRB and VSS straps, which reach down to the tile's M6 supply pins.
+       Routing blockages close the rest.
+   * - M8, M9
+     - The top's power mesh
+
+The tile's hand-off abstract leaves the bands open and gives M1 to M6 as drawn, not as
+solid blockages. A flow that reads it must close M1 to M5 over the tile itself, as the
+top's flow does with its own tile view. The abstract of ``pcn_top`` is closed on every
+layer it uses (M1 to M9), and the chip routes nothing over the block.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their routed databases to
+``build/handoff`` and checks them. It never starts the flows, and it stops if a database
+is missing. ``HANDOFF_TILE_VARIANT`` and ``HANDOFF_TOP_VARIANT`` choose the flow variant
+of each level (``base`` by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
      - Contents
-   * - GDS
-     - ``pcn_tile`` and ``pcn_top``, the top with the tiles merged
-   * - LEF
-     - Abstracts of ``pcn_tile`` (M1 to M6, the M6 bands left open, supply pins on M6)
-       and ``pcn_top`` (supply pins on M9 under the bumps)
-   * - Liberty
-     - Timing models of both levels at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-   * - Netlist
-     - Scan-stitched Verilog netlists of both levels
-   * - SPEF
-     - Parasitics of both levels, extracted from the routed layout
-   * - SDC
-     - Constraints of both levels for the ``func`` and ``shift`` modes
-   * - UPF
-     - Power intent of ``pcn_top``: ``PD_TOP``, ``PD_PRB``, their supplies and the
-       clamps as the isolation
+   * - ``gds/pcn_tile.gds``, ``gds/pcn_top.gds``
+     - Layout of each level. The top's has the tile merged in and the SRAM macro as an
+       empty cell.
+   * - ``lef/pcn_tile.lef``
+     - Tile abstract with its signal pins, its M6 supply pins and the M6 bands open
+   * - ``lef/pcn_top.lef``
+     - Top abstract with its signal pins and the supply pins of VDD, VDD_PRB and VSS,
+       closed on M1 to M9
+   * - ``verilog/pcn_tile.v``, ``verilog/pcn_top.v``
+     - Scan-stitched netlists without taps, fill and decap, for timing and simulation
+   * - ``verilog/pcn_tile_pg.v``, ``verilog/pcn_top_pg.v``
+     - The same netlists with supply pins and every physical cell, for LVS
+   * - ``lib/LEVEL_slow.lib``, ``lib/LEVEL_typical.lib``, ``lib/LEVEL_fast.lib``
+     - Timing models of each level at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+       (0.77 V, 0 C)
+   * - ``spef/LEVEL_nominal.spef``
+     - Parasitics of each level, extracted from the routed layout
+   * - ``sdc/LEVEL_flow.sdc``, ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
+     - Constraints of each level. The mode files source the flow file beside them.
+   * - ``upf/pcn_top.upf``
+     - Power intent of ``pcn_top``
+   * - ``MANIFEST.tsv``
+     - The commit and the state of the tree, the source database of each level with its
+       hash, and the size, SHA-256, level, view, corner or mode, variant and source of
+       every file
 
-The timing reports at both corners and the IR reports of both rails at 1.25 times peak
-load go with the views.
+The GDS, SDC and UPF files are copies. Every other view is written from a copy of its
+level's database, in an openroad session of its own with two threads. The Liberty models
+are written one corner to a session, because with several corners loaded the fast model
+takes the slow corner's clock-to-output. Each reads its level's SPEF and flow SDC, with
+propagated clocks and without driving cells, which would be counted into every arc. The
+top's model of a corner links the tile's model of the same corner and the SRAM's typical
+model. The kit's extraction rules hold a single model, and one SPEF of each level serves
+all three corners.
 
-The delay-line macro is the ``fakeregfile_64x64`` model of the ASAP7 kit. It has one
-typical Liberty model and no power in its abstract. Timing and power figures that rest on
-it are estimates, and a production macro must replace its views before the block is used
-on silicon.
+The SRAM macro's LEF and Liberty stay in the kit. The manifest lists them with their
+hashes as referenced, not copied. It is written on every run and changes only when its
+content does, so a dirty tree or a new commit shows there even when no view has changed.
+
+The read-back check (``make handoff-check``, part of ``make handoff``) reads every view
+again in sessions of its own. It compares each file with the manifest and each GDS with
+its LEF outline, and the tile inside the top's GDS with the tile's own GDS. It reads
+every Liberty file, links the top netlist to both LEFs and the netlists with supplies to
+the kit's typical models, and times each level at all three corners in ``func`` and at SS
+in ``shift`` from the hand-off's own netlist, SPEF and SDC, with every loaded net
+annotated. It then compares the ports of netlist, LEF and Liberty and the names in the
+UPF with the netlist and the LEF. A miss exits with 1 and a check that could not run with
+2. The tile flow's view check (bands open, every port, fast model faster) also runs on
+the tile's views. ``make handoff-check-spoiled`` shows that the check fails on a copy
+with the tile's slow Liberty cut in half, the tile's SPEF cut after 1,000 nets and the
+top's SPEF removed.
+
+Known limits
+------------
+
+The hand-off has the limits below. Each entry names the limit and then what it means for
+the chip.
+
+- The SRAM macro is the kit's ``fakeregfile_64x64``. It has one typical Liberty model
+  (0.7 V, 25 C), no power in its abstract and no layout in the GDS. The top is timed at
+  SS and FF with the typical model, which the SDC derates by 10% instead of 5%, and the
+  power of each macro is counted at 4 mW. Timing and power figures that rest on the
+  macro are estimates, and a production macro must replace its views before the block is
+  used on silicon.
+- The kit has one extraction corner. The single SPEF of each level serves SS, TT and FF
+  alike, and no corner sees its own wire resistance or capacitance.
+- No tool of the flow reads the UPF. OpenROAD's ``read_upf`` stops at the UPF 2.1 supply
+  sets. The flow builds the domains, regions and supply connections with its own
+  scripts, and the read-back check compares names only. Power-aware checks of the chip
+  must read the UPF with their own tools.
+- The UPF lists only ``u_tile_0`` to ``u_tile_7`` in ``PD_PRB``. The 8,192 strip buffers
+  (``prb_strip_buffer_N``) are on VDD_PRB in the layout and in the netlist with supplies,
+  but a tool that follows the UPF places them in ``PD_TOP``.
+- The top's GDS repeats the standard-cell shapes of the tile. The merge lays the tile's
+  copy of each kit cell over the kit's own, and those cells carry every shape twice with
+  identical geometry. The merged layout is unchanged, but a tool that counts shapes
+  counts them twice.
+- Flat timing at FF, with the top's ports timed from the top's clock arrival, shows hold
+  misses at the probe inputs into the tiles of up to -12.0 ps, in tile 0, in both modes
+  (run ``top_route``, ``make flat-timing``). Sign-off with the tile's views, which takes
+  the tile by its Liberty model, does not show them. Until the top is repaired against
+  flat timing, the chip must give the probe ports a minimum delay of at least 12.0 ps at
+  FF instead of 0.

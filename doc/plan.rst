@@ -390,14 +390,14 @@ Pin density
 ~~~~~~~~~~~
 
 A tile has 1,024 probe pins on its 85 um outer edge, about 12 pins per um. They go on the
-vertical layers M3 and M5, since the edge is horizontal. Even indices use one M3 track in
-four and odd indices one M5 track in three, both at a 0.144 um pitch. Each layer then
+vertical layers M3 and M5, since the edge is horizontal. Even indices use one M5 track in
+three and odd indices one M3 track in four, both at a 0.144 um pitch. Each layer then
 spans 512 x 0.144 = 73.7 um, which leaves about 5.6 um clear at each corner. The pins are
 in index order from west to east in the R0 view. The probe ports of the top use the same
 layers and lie in line with the tile pins they feed.
 
-The 64 lane pins and the configuration, clock, reset and scan pins are on M5 in the
-middle of the inner edge, at a relaxed pitch.
+The 64 lane pins and the configuration, clock, reset and scan pins are on M5, spread
+along the inner edge at a relaxed pitch with ``trace_clk`` at its middle.
 
 Lane routing
 ~~~~~~~~~~~~
