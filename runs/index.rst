@@ -138,3 +138,43 @@ and DRC are counted only after routing.
      - not routed
      - drop 1.21 to 1.69% at 1.25 times peak
      - top_grid.rst
+   * - ``top_mesh_grt``
+     - top, the mesh as the flow's grid
+     - global routing
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 (M7 0.08% used, 1.5% of its resource taken by the grid)
+     - not routed
+     - drop 1.61% VDD, 1.21% VDD_PRB, 1.84% VSS at 1.25 times peak on its placement
+     - top_grid.rst, top_route_mesh.rst
+   * - ``top_lane_nofence``, ``top_lane_fence``
+     - top, lane output registers free or fenced at the east end
+     - detailed placement
+     - +191.2, +157.3 (ideal clocks)
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - not measured
+     - top_lane_fence.rst
+   * - ``tile_mesh_centred``
+     - tile, M6 strap pairs centred
+     - GDS, SIGNOFF PASS at peak load
+     - +47.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 27,934 cells, IR 0.28% at 16.18 mW
+     - top_route_mesh.rst
+   * - ``top_route_mesh``
+     - both levels, ``make signoff`` with the ECO stage
+     - GDS, SIGNOFF PASS at both levels
+     - +159.7
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 24,940 cells, 54.6%, 3.84% SLVT, IR 1.74% at peak
+     - top_route_mesh.rst

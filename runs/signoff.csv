@@ -1,29 +1,34 @@
 name,figure,value
 pcn_tile,bench_fixed_latency_cycles,7
 pcn_tile,bench_lane_words_per_kcycle,1000
-pcn_tile,cell_area_um2,3499.62
+pcn_tile,bench_peak_from_ns,19048.5
+pcn_tile,bench_peak_to_ns,21048.5
+pcn_tile,cell_area_um2,3499.55
 pcn_tile,core_area_um2,6427.13
 pcn_tile,die_area_um2,6779.26
 pcn_tile,excepted_endpoints,0
 pcn_tile,exceptions,4
-pcn_tile,hold_slack_ns,0.004992
+pcn_tile,hold_slack_ns,0.005481
 pcn_tile,period_ns,1
-pcn_tile,power_mw,9.93765
-pcn_tile,setup_slack_ns,0.0379
+pcn_tile,power_mw,16.1804
+pcn_tile,setup_slack_ns,0.047373
 pcn_tile,synth_cells,25638
 pcn_tile,timed_endpoints,13516
-pcn_tile,wire_length_um,122557
+pcn_tile,wire_length_um,122609
 pcn_top,bench_fixed_latency_cycles,7
 pcn_top,bench_lane_words_per_kcycle,1000
-pcn_top,cell_area_um2,3019.39
+pcn_top,bench_peak_from_ns,19048.5
+pcn_top,bench_peak_to_ns,21048.5
+pcn_top,cell_area_um2,3028.94
 pcn_top,core_area_um2,108509
 pcn_top,die_area_um2,108914
-pcn_top,excepted_endpoints,5768
-pcn_top,exceptions,14
-pcn_top,hold_slack_ns,-0.000805
+pcn_top,excepted_endpoints,5764
+pcn_top,exceptions,12
+pcn_top,hold_slack_ns,0.00445
 pcn_top,max_delays_ns,30
 pcn_top,period_ns,1
-pcn_top,setup_slack_ns,0.164679
+pcn_top,power_mw,233.995
+pcn_top,setup_slack_ns,0.1597
 pcn_top,synth_cells,13098
-pcn_top,timed_endpoints,30719
-pcn_top,wire_length_um,281667
+pcn_top,timed_endpoints,30686
+pcn_top,wire_length_um,285302

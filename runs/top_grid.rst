@@ -68,10 +68,11 @@ and VSS again when the band patches are removed. The grid takes 12.3% of the M7 
 in the spine (13.3% before), 25% over the strips and 20% in the end columns and
 channels.
 
-Not done
---------
+Routed
+------
 
-The trial grid was put on copies of the placed and clock-tree databases. It has not
-been routed, checked for DRC or signed off, so its effect on the top's M7 routing is not
-measured, and it is not yet the flow's grid. The routed top of this landing
-(``top_route``) carries the flow grid, and its sign-off run judges that grid.
+The trial grid became the flow's grid (``flow/pcn_top/pdn.tcl``), with the feed points
+written again from it. On the flow's own placement it read 1.61% on VDD, 1.21% on
+VDD_PRB and 1.84% on VSS (run ``top_mesh_grt``), and global routing had no overflow with
+0.08% of M7 used. The routed top of ``top_route_mesh`` used 340 um of M7 wire in all, and
+sign-off's grid, drc and ir pass on it (runs/top_route_mesh.rst).
