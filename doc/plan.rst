@@ -703,12 +703,13 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
      - ``top_trial_place``, ``top_route``
    * - Tile power at peak
      - 12.8 mW (16 mW at 1.25 times peak)
-     - 9.9 mW at the typical corner
-     - ``tile_route``
-   * - Top power at 1.25 times peak
-     - 50 mW
-     - not measured
-     - the top's sign-off run
+     - 16.18 mW at the typical corner, over the workload's toggle phase
+     - ``top_route_mesh``
+   * - Top power on VDD
+     - 50 mW at 1.25 times peak, macros included
+     - 234.0 mW at peak in all, of which sign-off counts 206.1 mW in the tiles and
+       macros and 27.9 mW in the top's own cells
+     - ``top_route_mesh``
    * - Macro power and timing
      - 4 mW, typical timing
      - stays an estimate
