@@ -93,17 +93,17 @@ interface. Bench runs are ``+test=NAME`` runs of the top-level testbench.
        in the macros, which gave about 4% drop.
      - Two bump rows over the spine (eight VDD bumps), each macro beside a VDD bump, VDD
        held to 2.0% at peak.
-     - IR analysis at 1.25 times peak with the bumps as sources (``make ir-floorplan``,
-       runs/top_grid.rst), then signoff ir. The flow's first grid misses it (5.3 to
-       7.2%). A redesigned grid reads 1.2 to 1.8% at placement and is not routed yet.
+     - IR analysis at 1.25 times peak with the bumps as sources (``make ir-report``) and
+       sign-off's ir on ``top_route_mesh``: VDD 2.05% at 1.25 times peak and 1.74% of the
+       top at peak. The flow's first grid missed it (5.3 to 7.2%, runs/top_grid.rst).
    * - DR-11
      - serious
      - A split of 1.6% top and 0.8% tile left the top short, since bumps to tile pins
        come to about 2.1% at peak while a tile drops 0.2% to 0.4%.
      - 2.0% top and 0.4% tile. Fine M6 bands between the tile straps, and each bump
        feeding the mesh over its pad width.
-     - IR analysis at both levels (the tile's sign-off ir, ``make ir-floorplan`` at the
-       top), then signoff ir
+     - IR analysis at both levels (the tile's sign-off ir, ``make ir-report`` at the
+       top), then sign-off's ir, on ``top_route_mesh``
    * - DR-12
      - minor
      - A lane over three tiles ran 370 um of M6 without a repeater, about 490 ps of slew
@@ -185,7 +185,8 @@ interface. Bench runs are ``+test=NAME`` runs of the top-level testbench.
      - Sign-off judges the tile's ir over the workload's toggle phase, which is the peak
        load, and the tile's M6 strap pairs are centred on the core so that its top rows
        get a VDD strap. The split stays 2.5% and 0.5% at 1.25 times peak.
-     - the tile's sign-off ir at peak load, then ``make ir-report``
+     - the tile's sign-off ir at peak load (0.28%) and ``make ir-report`` on
+       ``top_route_mesh``
    * - DR-22
      - moderate
      - The top's sign-off feed points (``pcn_top.sources.toml``) were written from the
@@ -211,7 +212,7 @@ interface. Bench runs are ``+test=NAME`` runs of the top-level testbench.
        line's registers and put a strap over its pin column. The north macros' 1.44 to
        1.56% is inside the top's 2.5% share, and DR-10's macro beside a VDD bump holds
        for the south row only.
-     - ``make ir-floorplan``, ``make ir-report``
+     - ``make ir-report`` on ``top_route_mesh`` (VDD 2.05% at 1.25 times peak)
    * - DR-24
      - minor
      - The plan gives each tile a band of 16 tracks in every 48 M6 tracks (3.072 um), and
@@ -220,4 +221,4 @@ interface. Bench runs are ``+test=NAME`` runs of the top-level testbench.
        M6, but the plan's figures give 29 bands.
      - The plan now states the built bands, 1.92 um wide at a 5.76 um pitch midway between
        the strap pairs, 15 to a tile.
-     - tile view check (bands read from the tile database)
+     - tile view check (bands read from the tile database) on ``top_route_mesh``

@@ -37,6 +37,8 @@ Sign-off
 
 ``lock`` has nothing to compare in a checkout outside the project's work area, and
 ``record`` is not judged in a run with ``--record``, which wrote runs/signoff.csv.
+The pictures runs/top_route_mesh.png and runs/tile_route.png are of this run's two
+final databases.
 
 .. list-table::
    :header-rows: 1

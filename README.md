@@ -17,34 +17,36 @@ strips along the north and south edges.
 ## Targets and results
 
 Each figure names the run that made it; runs/index.rst lists the runs and their records.
-The sign-off figures of both levels are from the closing run `top_route_mesh`, which ran
-`make signoff` on commit `37a1c68` with the flow SDC of `46626ec` (runs/top_route_mesh.rst).
+Every figure is from the closing run `top_route_mesh`, which ran `make signoff` on
+commit `37a1c68`; its sign-off steps read the top's SDC of `46626ec`, which differs only
+in two exceptions that the flow mode keeps (runs/top_route_mesh.rst). Later commits
+change only documents, run records and the pending list.
 Figures that rest on the SRAM model, which has a typical view only and no power, are
 estimates.
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Lane words in each 1,000 trace cycles | 1000 | 1000 | bench `workload` |
-| Fixed latency, pin to lane, less the delay | at most 10 cycles | 7 | bench `workload` |
-| Mutants caught, all modules | 26 of 30 | 30 of 30 | `top_route_mesh`, sign-off |
-| Mutants caught, control logic | 14 of 20 | 19 of 20, the survivor proved equivalent | sign-off, `make mutant-proofs` |
-| RTL line and branch coverage | 90% each | 99.3% and 98.3% | `top_route_mesh`, sign-off |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `top_route_mesh` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `top_route_mesh` |
-| Tile setup at SS and hold at FF, routed | no negative slack | +47.4 ps and +5.5 ps | `top_route_mesh` |
-| Top setup at SS and hold at FF, routed | no negative slack | +159.7 ps and +4.5 ps | `top_route_mesh` |
-| Flat timing across both levels | no negative slack | setup passes; hold -12.6 ps at FF at the probe inputs into the tiles | `top_route_mesh`, `make flat-timing` |
-| Top clock skew, `trace_clk`, SS | sign-off's port skew | 42.5 ps over the registers, 25.7 ps at port registers | `top_route_mesh` |
-| Power at peak load | none stated | tile 16.18 mW, top 234.0 mW with the tiles and macros | `top_route_mesh` |
-| Static IR drop at peak, sign-off | tile 0.4%, top 2.0% | tile 0.28%, top 1.74% | `top_route_mesh` |
-| Static IR drop at 1.25 times peak, own analysis | 3% a rail (top's share 2.5%) | VDD 2.05%, VDD_PRB 1.19%, VSS 1.77%; with the tile's 0.35%, VDD_PRB 1.54% | `top_route_mesh`, `make ir-report` |
-| Clamp simulation, final netlist | every lane, status and scan output known | pass, 2,572 trace cycles | `top_route_mesh`, `make clamp-sim` |
-| Reset X check, final netlist | every output known after reset | pass, 40 control bits known, both reset orders | `top_route_mesh`, `make reset-x-sim` |
-| Scan shift, every chain | all chains flush | tile 4 of 4, top 33 of 33 | `top_route_mesh`, `make tile-scan-sim top-scan-sim` |
-| SLVT share | at most 25% a level | tile 0%, top 3.84% | `top_route_mesh`, `make level-checks` |
-| Channels between tiles | at most 12 um | 9.882 um | `top_route_mesh`, `make level-checks` |
-| Placed cells | about 219,000 | 223,472 in the tiles and 24,940 at the top | `top_route_mesh` |
-| Die | about 410 x 312 um | 374.544 x 290.790 um, frozen | `top_route_mesh` |
+| Target | Specification | Measured | Run | Commit |
+| --- | --- | --- | --- | --- |
+| Lane words in each 1,000 trace cycles | 1000 | 1000 | bench `workload` | `37a1c68` |
+| Fixed latency, pin to lane, less the delay | at most 10 cycles | 7 | bench `workload` | `37a1c68` |
+| Mutants caught, all modules | 26 of 30 | 30 of 30 | `top_route_mesh`, sign-off | `37a1c68` |
+| Mutants caught, control logic | 14 of 20 | 19 of 20, the survivor proved equivalent | `top_route_mesh` sign-off; `make mutant-proofs` in CI | `37a1c68`, `653ea3b` |
+| RTL line and branch coverage | 90% each | 99.3% and 98.3% | `top_route_mesh`, sign-off | `37a1c68` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `top_route_mesh` | `37a1c68` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `top_route_mesh` | `37a1c68` |
+| Tile setup at SS and hold at FF, routed | no negative slack | +47.4 ps and +5.5 ps | `top_route_mesh` | `37a1c68` |
+| Top setup at SS and hold at FF, routed | no negative slack | +159.7 ps and +4.5 ps | `top_route_mesh` | `37a1c68` |
+| Flat timing across both levels | no negative slack | setup passes; hold -12.6 ps at FF at the probe inputs into the tiles | `top_route_mesh`, `make flat-timing` | `37a1c68` |
+| Top clock skew, `trace_clk`, SS | sign-off's port skew | 42.5 ps over the registers, 25.7 ps at port registers | `top_route_mesh` | `37a1c68` |
+| Power at peak load | none stated | tile 16.18 mW, top 234.0 mW with the tiles and macros | `top_route_mesh` | `37a1c68` |
+| Static IR drop at peak, sign-off | tile 0.4%, top 2.0% | tile 0.28%, top 1.74% | `top_route_mesh` | `37a1c68` |
+| Static IR drop at 1.25 times peak, own analysis | 3% a rail (top's share 2.5%) | VDD 2.05%, VDD_PRB 1.19%, VSS 1.77%; with the tile's 0.35%, VDD_PRB 1.54% | `top_route_mesh`, `make ir-report` | `37a1c68` |
+| Clamp simulation, final netlist | every lane, status and scan output known | pass, 2,572 trace cycles | `top_route_mesh`, `make clamp-sim` | `37a1c68` |
+| Reset X check, final netlist | every output known after reset | pass, 40 control bits known, both reset orders | `top_route_mesh`, `make reset-x-sim` | `37a1c68` |
+| Scan shift, every chain | all chains flush | tile 4 of 4, top 33 of 33 | `top_route_mesh`, `make tile-scan-sim top-scan-sim` | `37a1c68` |
+| SLVT share | at most 25% a level | tile 0%, top 3.84% | `top_route_mesh`, `make level-checks` | `37a1c68` |
+| Channels between tiles | at most 12 um | 9.882 um | `top_route_mesh`, `make level-checks` | `37a1c68` |
+| Placed cells | about 219,000 | 223,472 in the tiles and 24,940 at the top | `top_route_mesh` | `37a1c68` |
+| Die | about 410 x 312 um | 374.544 x 290.790 um, frozen | `top_route_mesh` | `37a1c68` |
 
 ## Status
 
@@ -75,7 +77,7 @@ Closed:
 
 Open:
 
-- Flat timing fails at FF: the probe inputs into every tile miss hold by 6.6 to 12.6 ps
+- Flat timing fails at FF (listed in signoff/pending): the probe inputs into every tile miss hold by 6.6 to 12.6 ps
   when the top's ports are timed from the top's clock arrival. Sign-off, which times
   the top with the tile's Liberty views, does not see it, so the ECO stage does not
   repair it.
