@@ -40,11 +40,12 @@ set control_input_max 500
 set lane_output_max 450
 set scan_budget [expr {$pcn_period / 2}]
 
-# Each probe pin is driven by a BUFx2_ASAP7_75t_L of the top's strip, which the
-# top keeps from resizing. The driving cell above adds only its load-dependent
-# delay, so the minimum input delay carries the rest: that buffer unloaded, with
-# a sharp input, at the fast corner and derated by 0.95, takes 8.4 ps. The top's
-# port delay and wires only add to it.
+# Each probe pin is driven by an HB4xp67_ASAP7_75t_L of the top's strip, which
+# the top keeps from resizing. Unloaded at the fast corner and derated, it takes
+# about 27 ps. The minimum input delay stays at the 8 ps of a BUFx2, so the
+# difference is left as hold margin for what the tile's Liberty view leaves out
+# at the top (the derates of the tile's own paths, its clock pin's slew). The
+# BUFx2 driving cell above gives slews no sharper than the strip's cell.
 set probe_input_min 8
 
 source /opt/signoff/sdc.tcl

@@ -36,8 +36,9 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 # PORT BUDGETS
 # The tile's share of the top's budgets: the top's probe budget of 0.45 ns plus its
 # buffer strip, and one top register stage on each side of the lane and control pins.
-# The probes' least delay is that of the strip's BUFx2_ASAP7_75t_L, unloaded at the
-# fast corner and derated, which the set_driving_cell model leaves out (8.4 ps).
+# The probes' least delay is that of a BUFx2_ASAP7_75t_L, unloaded at the fast corner
+# and derated (8.4 ps). The strip's HB4xp67_ASAP7_75t_L takes about 27 ps, and the
+# rest is hold margin at the top. The BUFx2 driver gives slews no sharper than it.
 [[timing.port]]
 name = "probe*"
 input_ns = [0.008, 0.55]

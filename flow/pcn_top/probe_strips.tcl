@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] plan.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# The strip's own delay carries the hold margin at the tile's probe pins. The
+# tile's Liberty view leaves out the derates of the tile's own clock and data
+# paths and the slew of its clock pin, and flat timing found its probe hold
+# 17 ps short of the view's with a BUFx2 here. HB4xp67 adds about 20 ps at FF.
+set buffer_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 namespace eval strips {}
 set strips::buffer_width [$buffer_master getWidth]
 set strips::site [expr {round($plan::site_width * $dbu)}]
