@@ -318,8 +318,11 @@ to a flow that times the tile on its own.
      - 500 ps
      - 5.0 ns
 
-The 8 ps minimum on the probes is the delay of the strip's ``BUFx2_ASAP7_75t_L``,
-unloaded at FF and derated, which the driving cell model leaves out.
+The 8 ps minimum on the probes is the delay of a ``BUFx2_ASAP7_75t_L``, unloaded at FF and
+derated, which the driving cell model leaves out. The strip drives each probe pin from an
+``HB4xp67_ASAP7_75t_L``, which takes about 27 ps there. The difference is hold margin for
+what the tile's Liberty view leaves out at the top, the derates of the tile's own clock and
+data paths and the slew at its clock pin. Flat timing found 17 ps of it at FF.
 
 Scan mode
 ---------

@@ -382,9 +382,10 @@ Probe buffer strips
 A strip along the north edge and one along the south edge hold one buffer for each probe
 port, between the die edge and the tiles. The buffers drive only tile inputs and lie
 under the VDD_PRB bumps. They are therefore placed in the switched domain on VDD_PRB and
-need no clamps. One tile width needs 1,024 x 0.27 um / 85 um = 3.3 rows of BUFx2. A 6 um
-strip has 22 rows. It is then about 15% filled, and each buffer can sit in line with its
-pin.
+need no clamps. Each is an ``HB4xp67_ASAP7_75t_L``, whose delay is the hold margin at the
+tile's probe pins (see Timing budgets). One tile width needs 1,024 x 0.378 um / 85 um =
+4.6 rows of them. A 6 um strip has 22 rows. It is then about 21% filled, and each buffer
+can sit in line with its pin.
 
 Pin density
 ~~~~~~~~~~~
@@ -500,14 +501,24 @@ what the top spends between its ports and the tile pins.
 The tile budgets assume the clock balancing described under Clocking. Flat timing across
 both levels checks them.
 
+Every minimum input delay is 0 at the top. The tile closes hold on its probe pins for
+8 ps, the least delay of a ``BUFx2_ASAP7_75t_L`` at FF. The top's Liberty view of the tile
+carries neither the derates of the tile's own clock and data paths nor the slew at its
+clock pin, and flat timing in run ``top_route_mesh`` found the probe hold 17 ps worse than
+the view's (-12.6 ps at FF). The strip buffer is therefore an ``HB4xp67_ASAP7_75t_L``,
+which takes about 27 ps at FF, so 19 ps are kept as margin. Its extra 30 to 50 ps at SS
+come out of the probe paths' setup slack, which flat timing read as 209 ps or more.
+
 Power
 -----
 
 The power intent is written in UPF. ``PD_TOP`` (VDD, VSS) is the default domain.
 ``PD_PRB`` (VDD_PRB, VSS) holds ``u_tile_0`` to ``u_tile_7`` and the probe buffer strips.
 The isolation of ``PD_PRB`` outputs is the clamp logic ``pcn_iso_clamp``, built from kit
-AND gates in ``PD_TOP`` and enabled by ``pcn_pwr_ctrl``. The UPF names these clamps as
-the isolation with a clamp value of 0, so that no tool inserts further isolation cells.
+AND gates in ``PD_TOP`` and enabled by ``pcn_pwr_ctrl``, which clamps every output to 0.
+The UPF declares the outputs with ``-no_isolation``, so that no tool inserts further
+isolation cells. The RTL UPF names only the tiles in ``PD_PRB``, and the hand-off UPF adds
+the strip buffers by name from the routed netlist.
 Both rails have one voltage, and no level shifters are needed. Nothing is retained across
 a power-down.
 
