@@ -178,3 +178,13 @@ and DRC are counted only after routing.
      - 0
      - 24,940 cells, 54.6%, 3.84% SLVT, IR 1.74% at peak
      - top_route_mesh.rst
+   * - ``strip_hold``
+     - both levels flat, probe strip cell swapped in OpenSTA
+     - timing only, on the routed netlists of ``top_route_mesh``
+     - +22.8 (flat)
+     - 0
+     - -12.6 as built, +4.5 swapped (flat)
+     - not rerouted
+     - not rerouted
+     - 8,192 strip buffers, 0.378 um each
+     - strip_hold.rst
