@@ -21,12 +21,19 @@ IR_M9_RES := 0.01
 
 IR_TILE_RUN := $(IR_ROOT)/build/signoff/pcn_tile
 IR_TILE_LIB := $(IR_ROOT)/build/pcn_top/tile_views/pcn_tile_typical.lib
+IR_TILE_DB ?= $(IR_ROOT)/build/pcn_tile/results/asap7/pcn_tile/base/6_final.odb
+IR_TILE_SPEF ?= $(wildcard $(IR_TILE_RUN)/parasitics/TT.spef)
+
+# Both levels' drops add up on a rail. The tile's share is the rest of the limit.
+IR_RAIL_LIMIT_PCT := 3.0
+IR_TILE_LIMIT_PCT := 0.5
+
 IR_FLOORPLAN_DB ?= $(firstword $(wildcard $(addprefix $(IR_RESULTS)/,3_place.odb 2_floorplan.odb)))
 IR_FINAL_DB ?= $(IR_RESULTS)/6_final.odb
 IR_FINAL_SPEF ?= $(wildcard $(IR_ROOT)/build/signoff/pcn_top/parasitics/TT.spef)
 IR_SOURCES_FROM ?= $(if $(wildcard $(IR_FINAL_DB)),final,floorplan)
 
-.PHONY: ir-floorplan ir-report ir-mutant ir-sources ir-tile-peak ir-force
+.PHONY: ir-floorplan ir-report ir-mutant ir-tile-mutant ir-sources ir-tile-peak ir-force
 
 ir-force:
 
@@ -52,6 +59,10 @@ $(IR_WORK)/final/pcn_top.odb: $(IR_FINAL_DB) ir-force
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || { cp $< $@; echo $(notdir $<) > $(@D)/source.txt; echo "copied $<"; }
 
+$(IR_WORK)/tile/%/pcn_tile.odb: $(IR_TILE_DB) ir-force
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || { cp $< $@; echo $(notdir $<) > $(@D)/source.txt; echo "copied $<"; }
+
 $(IR_WORK)/%/pcn_tile_typical.lib: $(IR_TILE_LIB) ir-force
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
@@ -64,34 +75,84 @@ $(IR_WORK)/%/points.tsv: $(IR_WORK)/%/pcn_top.odb $(IR_SCRIPTS)/bumps.py
 	mv $@.new $@
 
 # ANALYSIS
-# IR_RUN folder, points file, SPEF, title. The verdict is the summary's.
-define IR_RUN
+# IR_TOP folder, points file, SPEF. IR_TILE folder, feed (pins or edge). Each
+# clears its folder's last results and leaves its exit code in the shell
+# variable top or tile for the summary.
+define IR_TOP
+	rm -f $(addprefix $(IR_WORK)/$(1)/,summary.tsv loads.tsv feeds.tsv *.voltage.csv *.em.csv); \
 	IR_OUT=$(IR_WORK)/$(1) IR_DB=$(IR_WORK)/$(1)/pcn_top.odb IR_POINTS=$(2) IR_SPEF=$(3) \
 	    IR_TILE_LIB=$(IR_WORK)/$(1)/pcn_tile_typical.lib \
 	    IR_TILE_MW=$$(awk '$$1 == "peak_mw" {print $$2}' $(IR_WORK)/tile/peak.tsv) IR_RAM_MW=$(IR_RAM_MW) \
 	    IR_LOAD_SCALE=$(IR_LOAD_SCALE) IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_M8_RES=$(IR_M8_RES) IR_M9_RES=$(IR_M9_RES) \
 	    PLATFORM_DIR=$(IR_PLATFORM) $(IR_OPENROAD) -exit $(IR_SCRIPTS)/ir.tcl > $(IR_WORK)/$(1)/ir.log 2>&1; \
-	    solver=$$?; \
-	    python3 $(IR_SCRIPTS)/summary.py $(IR_WORK)/$(1) --title "$(4)"; \
-	    verdict=$$?; \
-	    [ $$solver = 0 ] || grep -E '^\[(ERROR|WARNING FLW)|^Error' $(IR_WORK)/$(1)/ir.log | tail -5; \
-	    [ $$solver = 0 ] && [ $$verdict = 0 ]
+	    top=$$?; \
+	    [ $$top = 0 ] || grep -E '^\[(ERROR|WARNING FLW)|^Error' $(IR_WORK)/$(1)/ir.log | tail -5
 endef
 
-ir-floorplan: $(IR_WORK)/floorplan/points.tsv $(IR_WORK)/floorplan/pcn_tile_typical.lib $(IR_WORK)/tile/peak.tsv
-	$(call IR_RUN,floorplan,$<,,Static IR drop of pcn_top at $(IR_LOAD_SCALE) times peak load ($(notdir $(IR_FLOORPLAN_DB))))
+define IR_TILE
+	rm -f $(addprefix $(IR_WORK)/tile/$(1)/,sources.tsv loads.tsv *.voltage.csv *.em.csv); \
+	IR_OUT=$(IR_WORK)/tile/$(1) IR_DB=$(IR_WORK)/tile/$(1)/pcn_tile.odb IR_SPEF=$(IR_TILE_SPEF) IR_TILE_FEED=$(2) \
+	    IR_TILE_MW=$$(awk '$$1 == "peak_mw" {print $$2}' $(IR_WORK)/tile/peak.tsv) IR_LOAD_SCALE=$(IR_LOAD_SCALE) \
+	    PLATFORM_DIR=$(IR_PLATFORM) $(IR_OPENROAD) -exit $(IR_SCRIPTS)/ir_tile.tcl > $(IR_WORK)/tile/$(1)/ir.log 2>&1; \
+	    tile=$$?; \
+	    [ $$tile = 0 ] || grep -E '^\[(ERROR|WARNING FLW)|^Error' $(IR_WORK)/tile/$(1)/ir.log | tail -5
+endef
 
-ir-report: $(IR_WORK)/final/points.tsv $(IR_WORK)/final/pcn_tile_typical.lib $(IR_WORK)/tile/peak.tsv
-	$(call IR_RUN,final,$<,$(IR_FINAL_SPEF),Static IR drop of pcn_top at $(IR_LOAD_SCALE) times peak load (6_final.odb))
+# IR_MAP run folder, design, net, nominal volts. A map that fails is counted in maps.
+define IR_MAP
+	python3 $(IR_SCRIPTS)/drop_map.py $(1) $(3) --nominal $(4) --out $(IR_WORK)/final/maps/$(2)_$(3).png \
+	    --title "$(2) $(3) at $(IR_LOAD_SCALE)x peak" || maps=$$((maps + 1))
+endef
+
+IR_SUMMARY = python3 $(IR_SCRIPTS)/summary.py --rail-limit $(IR_RAIL_LIMIT_PCT) --tile-limit $(IR_TILE_LIMIT_PCT)
+
+ir-floorplan: $(IR_WORK)/floorplan/points.tsv $(IR_WORK)/floorplan/pcn_tile_typical.lib $(IR_WORK)/tile/peak.tsv
+	$(call IR_TOP,floorplan,$<,); \
+	    $(IR_SUMMARY) --out $(IR_WORK)/floorplan --top $(IR_WORK)/floorplan --top-status $$top \
+	    --title "Static IR drop of pcn_top at $(IR_LOAD_SCALE) times peak load ($(notdir $(IR_FLOORPLAN_DB)))"
+
+# The summary gives the verdict. A picture that could not be drawn fails the
+# target as well.
+IR_MAPS := $(addprefix $(IR_WORK)/final/maps/,pcn_top_VDD.png pcn_top_VDD_PRB.png pcn_top_VSS.png \
+    pcn_tile_VDD.png pcn_tile_VSS.png)
+
+ir-report: $(IR_WORK)/final/points.tsv $(IR_WORK)/final/pcn_tile_typical.lib $(IR_WORK)/tile/peak.tsv \
+    $(IR_WORK)/tile/final/pcn_tile.odb
+	@rm -f $(IR_MAPS)
+	$(call IR_TOP,final,$<,$(IR_FINAL_SPEF)); \
+	$(call IR_TILE,final,pins); \
+	maps=0; \
+	$(call IR_MAP,$(IR_WORK)/final,pcn_top,VDD,0.7); \
+	$(call IR_MAP,$(IR_WORK)/final,pcn_top,VDD_PRB,0.7); \
+	$(call IR_MAP,$(IR_WORK)/final,pcn_top,VSS,0); \
+	$(call IR_MAP,$(IR_WORK)/tile/final,pcn_tile,VDD,0.7); \
+	$(call IR_MAP,$(IR_WORK)/tile/final,pcn_tile,VSS,0); \
+	$(IR_SUMMARY) --out $(IR_WORK)/final --top $(IR_WORK)/final --top-status $$top \
+	    --tile $(IR_WORK)/tile/final --tile-status $$tile --maps $(IR_MAPS) \
+	    --title "Static IR drop at $(IR_LOAD_SCALE) times peak load: pcn_top ($(notdir $(IR_FINAL_DB))) and pcn_tile ($(notdir $(IR_TILE_DB)))"; \
+	verdict=$$?; \
+	[ $$maps = 0 ] || echo "$$maps drop maps could not be drawn"; \
+	[ $$verdict = 0 ] && [ $$maps = 0 ]
 
 ir-sources: $(IR_WORK)/$(IR_SOURCES_FROM)/points.tsv
 	cp $(IR_WORK)/$(IR_SOURCES_FROM)/pcn_top.sources.toml $(IR_ROOT)/signoff/pcn_top.sources.toml
 
-# SPOILED RUN
+# SPOILED RUNS
 # VDD_PRB keeps only the west bump of each tile row. The run must fail on the
 # drop, so this target ends with an error.
 ir-mutant: $(IR_WORK)/floorplan/points.tsv $(IR_WORK)/floorplan/pcn_tile_typical.lib $(IR_WORK)/tile/peak.tsv
 	@mkdir -p $(IR_WORK)/mutant
 	cp $(addprefix $(IR_WORK)/floorplan/,pcn_top.odb pcn_tile_typical.lib source.txt) $(IR_WORK)/mutant/
 	awk -F'\t' 'NR == 1 || $$1 != "VDD_PRB" || $$5 == 0' $< > $(IR_WORK)/mutant/points.tsv
-	$(call IR_RUN,mutant,$(IR_WORK)/mutant/points.tsv,,Spoiled run: VDD_PRB fed only at the west bump of each tile row)
+	$(call IR_TOP,mutant,$(IR_WORK)/mutant/points.tsv,); \
+	    $(IR_SUMMARY) --out $(IR_WORK)/mutant --top $(IR_WORK)/mutant --top-status $$top \
+	    --title "Spoiled run: VDD_PRB fed only at the west bump of each tile row"
+
+# The tile is fed only at its southmost pin of each net, as if the top's straps
+# reached one edge. The tile's share and, when the top's final run is there,
+# the rail sums must fail, so this target ends with an error.
+ir-tile-mutant: $(IR_WORK)/tile/mutant/pcn_tile.odb $(IR_WORK)/tile/peak.tsv
+	$(call IR_TILE,mutant,edge); \
+	    $(IR_SUMMARY) --out $(IR_WORK)/tile/mutant --tile $(IR_WORK)/tile/mutant --tile-status $$tile \
+	    $(if $(wildcard $(IR_WORK)/final/summary.tsv),--top $(IR_WORK)/final) \
+	    --title "Spoiled run: pcn_tile fed only at its southmost supply pins"

@@ -70,29 +70,40 @@ foreach inst [$block getInsts] {
 # run's peak and the macros the specification's figure, each times the load
 # scale. Unplaced cells carry no current, so they are counted apart.
 set watts {}
+set own_watts {}
 set left_out 0.0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    set sta_inst [sta::find_instance [$inst getName]]
+    set own 0.0
+    if {$sta_inst ne "NULL" && [$sta_inst liberty_cell] ne "NULL"} {
+        set own [lindex [sta::instance_power $sta_inst [sta::cmd_scene]] 3]
+    }
     if {$master eq $tile_master} {
         set power [expr {$tile_mw / 1e3}]
     } elseif {$master eq $ram_master} {
         set power [expr {$ram_mw / 1e3}]
+    } elseif {$sta_inst eq "NULL" || [$sta_inst liberty_cell] eq "NULL"} {
+        continue
     } else {
-        set sta_inst [sta::find_instance [$inst getName]]
-        if {$sta_inst eq "NULL" || [$sta_inst liberty_cell] eq "NULL"} {
-            continue
-        }
-        set power [expr {[lindex [sta::instance_power $sta_inst [sta::cmd_scene]] 3] * $load_scale}]
+        set power [expr {$own * $load_scale}]
     }
     if {![$inst isPlaced]} {
         set left_out [expr {$left_out + $power}]
         continue
     }
     dict set watts [$inst getName] $power
+    dict set own_watts [$inst getName] $own
 }
+
+# The solver adds a power set here to the timer's own power of the instance
+# instead of replacing it, so each instance is given the difference. The bump
+# currents check the sum against the load. The solver's "Total power" line
+# shows only the differences.
 foreach inst [$block getInsts] {
     if {[dict exists $watts [$inst getName]]} {
-        psm::set_inst_power $inst [sta::cmd_scene] [dict get $watts [$inst getName]]
+        psm::set_inst_power $inst [sta::cmd_scene] \
+            [expr {[dict get $watts [$inst getName]] - [dict get $own_watts [$inst getName]]}]
     } elseif {![$inst isPlaced]} {
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -242,13 +253,16 @@ proc feed_box {net layer x y} {
     utl::error FLW 970 "The feed point ($x, $y) on $layer lies on no strap of [$net getName]."
 }
 
-proc make_sources {net feeds} {
+proc make_sources {net feeds table island} {
     set tech [ord::get_db_tech]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
     set port [odb::dbBTerm_create $net bump_[$net getName]]
     set pin [odb::dbBPin_create $port]
     foreach feed $feeds {
         lassign $feed layer x y
-        odb::dbBox_create $pin [$tech findLayer $layer] {*}[feed_box $net $layer $x $y]
+        set box [feed_box $net $layer $x $y]
+        odb::dbBox_create $pin [$tech findLayer $layer] {*}$box
+        puts $table [join [list $island $layer $x $y {*}[lmap value $box {format %.4f [expr {double($value) / $units}]}]] \t]
     }
     $pin setPlacementStatus FIRM
 }
@@ -361,6 +375,8 @@ proc worst_drop {file nominal} {
 }
 
 file mkdir $out
+set feed_table [open $out/feeds.tsv w]
+puts $feed_table "island\tlayer\tx_um\ty_um\tx0_um\ty0_um\tx1_um\ty1_um"
 set summary [open $out/summary.tsv w]
 puts $summary "net\tisland\tfeed_points\tload_mw\tworst_mv\tworst_pct\tlimit_pct\tverdict\tinstance\tx_um\ty_um\tcut_shapes\tcut_instances"
 set failed 0
@@ -375,7 +391,7 @@ foreach name $nets {
             utl::warn FLW 971 "$island has no bump over it."
             lappend row - - $limit_pct FAIL "no bump" - - 0 0
         } else {
-            make_sources $net $feeds
+            make_sources $net $feeds $feed_table $island
             set verdict PASS
             set cut_shapes 0
             set cut_instances {}
@@ -383,7 +399,7 @@ foreach name $nets {
             for {set round 1} {$round <= 3} {incr round} {
                 set_pdnsim_net_voltage -net [$solved getName] -voltage $nominal
                 if {![catch {analyze_power_grid -net [$solved getName] -voltage_file $out/$island.voltage.csv \
-                        -error_file $out/$island.rpt} message]} {
+                        -error_file $out/$island.rpt -enable_em -em_outfile $out/$island.em.csv} message]} {
                     break
                 }
                 # An open grid fails whatever its drop. What is cut off is
@@ -393,7 +409,7 @@ foreach name $nets {
                 lassign [cut_off $solved ${island}_$round $out/$island.open$round.rpt] solved shapes count names
                 incr cut_shapes $shapes
                 lappend cut_instances {*}$names
-                make_sources $solved $feeds
+                make_sources $solved $feeds $feed_table $island
             }
             if {$round > 3} {
                 utl::warn FLW 972 "$island could not be analysed: $message"
@@ -430,6 +446,7 @@ foreach name $nets {
     }
 }
 close $summary
+close $feed_table
 
 set notes [open $out/loads.tsv w]
 puts $notes "item\tvalue"
@@ -438,6 +455,8 @@ puts $notes "load_scale\t$load_scale"
 puts $notes [format "tile_mw\t%.3f" $tile_mw]
 puts $notes [format "ram_mw\t%.3f" $ram_mw]
 puts $notes "wires\t$wires"
+set die [$block getDieArea]
+puts $notes "die_um\t[join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [expr {double($value) / $units}]}] ,]"
 puts $notes "unplaced_instances\t$unplaced"
 puts $notes [format "unplaced_mw\t%.3f" [expr {1e3 * $left_out}]]
 puts $notes [format "placed_mw\t%.3f" [expr {1e3 * [tcl::mathop::+ {*}[dict values $watts]]}]]
