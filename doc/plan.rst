@@ -247,6 +247,134 @@ has no crossing. The crossings of the design are listed below.
      - ``pcn_sync``
      - A level. A low ack restarts the settle count.
 
+Trees as built
+~~~~~~~~~~~~~~
+
+Every tree of both levels is built from ``BUFx12_ASAP7_75t_L``. The tree builder gives
+the registers of a clock one tree and its clock gates and hard macros another, and then
+balances the two with delay buffers. At the top the tile clock pins and the eight
+delay-line clock gates share the second tree. Each of its four leaves drives two tile
+clock pins directly and two delay-line gates through three delay buffers (four for the
+gate of tile 6), and three more delay buffers stand before the root of the register
+tree.
+
+The SRAM clock pins are taken off the tree before it is built, since the builder put them
+on the macro tree with the tile pins, which clocked the SRAMs 150 ps before their
+registers. Afterwards each pin gets a BUFx12 of its own beside it, driven from the
+nearest leaf of the register tree. The trees of run ``top_route_mesh`` are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock and tree
+     - Sinks
+     - BUFx12
+     - Levels
+   * - tile
+     - ``trace_clk`` registers
+     - 1,203 flops
+     - 123, behind 1 delay buffer
+     - 3 to 4
+   * - tile
+     - ``trace_clk`` clock gates
+     - 57 gates (33 chain words, 16 stage-one and 8 stage-two actives), 2,113 flops
+       below them
+     - 17, and 5 below each gate (285), 1 delay buffer
+     - 2 to 3, then 2
+   * - top
+     - ``trace_clk`` registers
+     - 1,569 flops, and the 16 SRAM clock pins after the tree
+     - 176, behind 3 delay buffers, and 16 at the SRAM pins
+     - 6 to 7
+   * - top
+     - ``trace_clk`` tile pins and delay-line gates
+     - 8 tile clock pins, 8 gates, 1,024 flops below the gates
+     - 7, and 17 below each gate (136), 13 delay buffers
+     - 3, then 2
+   * - top
+     - ``fabric_clk``
+     - 359 flops
+     - 36
+     - 2 to 3
+
+In all the tile has 427 BUFx12 on ``trace_clk`` and 265 dummy loads. The top has 351 on
+``trace_clk`` with 246 dummy loads, and 36 on ``fabric_clk`` with 29. The long wire from
+the ``trace_clk`` port was repaired with two more buffers (``BUFx6f_ASAP7_75t_SL`` and
+``BUFx12f_ASAP7_75t_SL``) ahead of both trees.
+
+The latencies below are the mean of early and late arrival at each clock pin, in ps, as
+the level checks of run ``top_route_mesh`` read them. Shift mode gives the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - SS
+     - TT
+     - FF
+   * - Tile, ``trace_clk``, 3,316 registers
+     - 201.2 to 221.1, mean 212.0, skew 19.9
+     - 147.0 to 165.3, mean 154.9, skew 18.3
+     - 115.4 to 135.4, mean 123.0, skew 20.0
+   * - Top, ``trace_clk``, 2,593 registers
+     - 382.5 to 425.1, mean 399.0, skew 42.5
+     - 288.5 to 320.6, mean 300.7, skew 32.1
+     - 234.8 to 262.6, mean 245.5, skew 27.8
+   * - Top, 8 tile clock pins
+     - 216.4 to 222.0
+     - 168.9 to 173.7
+     - 141.9 to 146.4
+   * - Top, 16 SRAM clock pins
+     - 436.0 to 471.3
+     - 326.3 to 355.4
+     - 264.2 to 290.5
+   * - Top, ``fabric_clk``, 359 registers
+     - 125.5 to 131.7, mean 128.7, skew 6.2
+     - 91.8 to 96.9, mean 94.5, skew 5.1
+     - 72.5 to 77.3, mean 75.0, skew 4.8
+
+The margins that follow from the trees are derived below at SS, from the two tables
+above and the tile's slow Liberty view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Built
+     - Derivation
+   * - Tile clock pins against the view
+     - 177.0 to 182.6 ps before the top's mean
+     - The view puts 171.6 to 199.5 ps (rising edge) between the tile's clock pin and
+       its flops, so in the view the tile's flops fall inside the top's register range.
+   * - Tile flops in the flat design
+     - about 418 to 443 ps, 19 to 44 ps after the top's mean
+     - Pin latency plus the tile's own tree. The view carries neither the derates nor
+       the slew at the clock pin, and the tile's tree is 20 to 30 ps slower than the
+       view says. The probe ports are timed from the top's mean, and flat timing sees the
+       difference at the probe inputs (Port budgets).
+   * - SRAM clock pins
+     - 37 to 72 ps after the top's mean
+     - A late SRAM clock makes hold harder on the SRAM inputs. Hold repair gives their
+       clock pins 28 ps of hold uncertainty, the clock's 8 ps and 20 ps for the
+       difference between estimated and routed wires into the inputs, and then sets the
+       8 ps back.
+   * - Clock cost of a register pair
+     - tile 19.9 + 22.1 ps, top 42.5 + 42.5 ps
+     - Spread of the tree plus the 5% early and late derates on the clock paths the two
+       registers do not share, at most 10% of the largest latency. The budget set 30 ps
+       for this. Sign-off's setup slack contains both, and is the margin left (Estimates).
+   * - Port register skew
+     - tile 12.3 ps, top 17.1 ps on ``trace_clk`` and 3.2 ps on ``fabric_clk``
+     - Worst corner of each, against sign-off's 50 ps (200 ps on ``fabric_clk``). The
+       sign-off settings give no limit on the skew of the whole tree.
+   * - Clock pin slew at TT
+     - tile 18.8 ps, top 40.0 ps
+     - Against sign-off's 60 ps
+
+Hold is signed off with 8 ps of uncertainty on both clocks, and the flow repairs hold to
+10 ps beyond that.
+
 Resets
 ------
 
@@ -337,6 +465,91 @@ and tests, not the RTL.
    * - ``pcn_top``
      - 374.544 x 290.790
      - 374.544 x 289.710
+
+Sizes as built
+~~~~~~~~~~~~~~
+
+The top's outline follows from the tile's LEF. Widths are rounded to 0.432 um, where the
+sites (0.054 um) and the M5 tracks (0.048 um) line up, and heights to whole rows of
+0.27 um. The table sets the built figures of run ``top_route_mesh`` against the plan.
+Positions are the lower left corner in um, with tile index ``t`` counted 0 to 3 in each
+row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Built
+     - Margin and derivation
+   * - Tile outline
+     - 85 x 100 um
+     - 76.086 x 89.100 um
+     - Core 73.926 x 86.940 um, 322 rows, inset 1.08 um on every side
+   * - Tile utilization
+     - 52%
+     - 54.45%
+     - 3,499.5 um² of standard cells in 6,427.1 um² of core, taps, fill and decap not
+       counted. The core was sized for 52.0% of the synthesized netlist, and repair and
+       hold buffers added the rest.
+   * - Tile pitch
+     - 95 um
+     - 85.968 um
+     - Tile ``t`` at x = 20.304 + 85.968 t
+   * - Channels
+     - 10 um, at most 12 um
+     - 9.882 um
+     - 2.118 um under the limit
+   * - End columns
+     - 20 um
+     - 20.304 um west, 20.250 um east
+     - Each rounded up to the 0.432 um step
+   * - Die width
+     - 410 um
+     - 374.544 um
+     - 20.304 + 3 x 85.968 + 76.086 + 20.250
+   * - Probe buffer strips
+     - 6 um
+     - 6.210 um
+     - 23 rows
+   * - Tile rows
+     - 100 um
+     - 89.100 um
+     - 330 rows, the tile height
+   * - Spine
+     - 100 um
+     - 100.170 um
+     - 371 rows, from y = 95.310 to 195.480
+   * - Die height
+     - 312 um
+     - 290.790 um
+     - 2 x 6.210 + 2 x 89.100 + 100.170. The top's core stops 2 rows (0.54 um) short of
+       the north and south edges.
+   * - Die area
+     - 127,920 um² (410 x 312)
+     - 108,913.6 um²
+     - Sign-off's goal is at most 108,920 um²
+   * - North tiles
+     - R0, lane pins on the spine
+     - (20.304 + 85.968 t, 195.480), R0
+     - Flush with the spine's upper edge
+   * - South tiles
+     - MX, lane pins on the spine
+     - (20.304 + 85.968 t, 6.210), MX
+     - Flush with the spine's lower edge
+   * - SRAM macros in x
+     - R0 under the lane pins, pin edge west
+     - x = 68.688 + 85.968 t, R0
+     - The pin edge lies 10.79 um east of the lane pins' centre (37.596 um into the
+       tile). The east macros end 39.6 um from the east edge. Halo 1.08 um.
+   * - North SRAMs in y
+     - At the top of the spine
+     - 163.152 to 191.152
+     - 4.328 um (16 register rows) below the north tiles
+   * - South SRAMs in y
+     - At the bottom of the spine
+     - 99.648 to 127.648
+     - 4.338 um above the south tiles, and 35.5 um of spine between the two macros
 
 Spine
 ~~~~~
@@ -562,6 +775,45 @@ on M4 and M6, and the router may also use the free M7 tracks.
 The signal layers are M1 to M6 in the tile and M1 to M7 at the top. M8 and M9 carry power
 only.
 
+The straps as built in run ``top_route_mesh`` are listed below. Except on M1, M2 and M9,
+an entry is a supply strap and a VSS strap side by side, with the gap between them, and
+the pair repeats at the pitch given. The VDD area of the top is the spine, the end
+columns and the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tile
+     - Top, VDD area
+     - Top, tile rows and strips
+   * - M1, M2
+     - 0.018 um rails on the rows
+     - 0.018 um rails on the rows
+     - 0.018 um rails on the rows
+   * - M5
+     - 0.12 um, 0.072 um apart, every 2.7 um
+     - 0.12 um, 0.072 um apart, every 5.4 um, and over each SRAM 0.12 um, 0.12 um
+       apart, every 0.48 um
+     - none
+   * - M6
+     - 0.288 um, 0.096 um apart, every 5.76 um, 15 pairs centred on the core (the
+       supply pins)
+     - 0.288 um, 0.096 um apart, every 5.76 um
+     - none, the tiles' own pins
+   * - M7
+     - none
+     - 0.544 um, 0.096 um apart, every 10.75 um
+     - 0.544 um, 0.096 um apart, every 5.37 um
+   * - M8
+     - none
+     - 1.6 um, 1.0 um apart, every 5.2 um
+     - 1.6 um, 1.0 um apart, every 5.2 um
+   * - M9
+     - none
+     - 1.6 um slots every 2.63 um, 19 to a bump column
+     - 1.6 um slots every 2.63 um, 19 to a bump column
+
 IR budget
 ~~~~~~~~~
 
@@ -620,6 +872,42 @@ capture-enabled. The workload run of the testbench gives the activity.
 The macro abstract carries no power, and each macro is counted at the specification's
 4 mW. The drop is first analysed at the floorplan with the bumps as sources, before
 routing.
+
+On the routed top of run ``top_route_mesh`` the analysis takes each tile at 1.25 times
+its sign-off peak (20.23 mW) and each SRAM at 5 mW. Each bump feeds the M9 straps of its
+net under its pad, at the points counted below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Feed points
+     - Load (mW)
+     - Drop at 1.25 times peak
+     - Left of 2.5%
+     - Worst place (um)
+   * - VDD
+     - 8
+     - 160
+     - 57.09
+     - 14.36 mV, 2.05%
+     - 0.45%
+     - Clock buffer just east of the north SRAM of tile 2 (250.6, 175.8)
+   * - VDD_PRB
+     - 16
+     - 328
+     - 171.92
+     - 8.29 mV, 1.19%
+     - 1.31%
+     - Probe strip buffer at the south edge, under tile 5 (130.5, 0.8)
+   * - VSS
+     - 24
+     - 520
+     - 229.00
+     - 12.37 mV, 1.77%
+     - 0.73%
+     - Clock buffer just east of the north SRAM of tile 0 (78.7, 177.1)
 
 Test
 ----
@@ -682,36 +970,59 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
      - Run
    * - Placed cells a tile
      - 26,000
-     - 25,492 at K = 7 (27,935 routed)
-     - ``tile_k7_lvt_rvt``, ``tile_route``
+     - 25,492 at K = 7, 27,934 routed
+     - ``tile_k7_lvt_rvt``, ``top_route_mesh``
    * - Tile size at 52%
      - 85 x 100 um
      - 76.1 x 89.1 um
      - ``tile_k7_lvt_rvt``
    * - Top cells
      - about 15,100 (below)
-     - 22,353 and 5,302 taps placed, 24,633 routed
-     - ``top_trial_place``, ``top_route``
+     - 22,353 and 5,302 taps placed, 24,940 routed, of which 8,192 strip buffers
+     - ``top_trial_place``, ``top_route_mesh``
+   * - Cells of the whole design
+     - about 219,000 (specification), 226,000 placed before the clock trees (below)
+     - 248,412 routed, 24,940 at the top and 27,934 in each tile, taps, fill and decap
+       not counted
+     - ``top_route_mesh``
+   * - Lane repeaters
+     - about 800
+     - not measured
+     -
+   * - SLVT share
+     - at most 25% at each level
+     - tile 0% (10,463 LVT, 17,471 RVT), top 3.84% (958 of 24,940)
+     - ``top_route_mesh``
    * - Die size
      - 410 x 312 um
      - 374.5 x 290.8 um, fixed at RTL freeze
      - ``top_trial_place``
    * - Channels between tiles
-     - 10 um
-     - 9.9 um
-     - ``top_trial_place``
+     - 10 um, at most 12 um
+     - 9.882 um
+     - ``top_route_mesh``
    * - Scan flop clock-to-output and setup
      - 140 ps
-     - within the routed tile's +37.9 ps of setup slack
-     - ``tile_route``
+     - not measured separately, and covered by the tile's setup slack (below)
+     - ``top_route_mesh``
    * - OCV on the non-common clock paths
      - 30 ps
-     - not measured
-     - the first top run with a clock tree
+     - Tree spread at SS of 19.9 ps in the tile and 42.5 ps on the top's ``trace_clk``,
+       and derates on the unshared clock paths of at most 22.1 and 42.5 ps (Trees as
+       built)
+     - ``top_route_mesh``
+   * - Setup at SS and hold at FF, signed off
+     - 0 or more, with 30 ps and 8 ps of uncertainty
+     - tile +47.4 and +5.5 ps, top +159.7 and +4.5 ps. Flat timing across both levels
+       misses hold at the probe inputs (Port budgets).
+     - ``top_route_mesh``
    * - Longest wire stage
      - 380 um, 320 ps
-     - +193 ps of setup slack with ideal clocks; the routed top's worst setup slack at SS is +164.7 ps
-     - ``top_trial_place``, ``top_route``
+     - +193 ps of setup slack with ideal clocks. As built the output registers sit by
+       their delay lines, and the longest run is from those of tile 0 (x = 112 um) to
+       the east edge, about 262 um. It meets the 400 ps output delay with +207.9 ps at
+       SS, and the output registers' inputs have +301 ps or more.
+     - ``top_trial_place``, ``top_route_mesh``
    * - Tile power at peak
      - 12.8 mW (16 mW at 1.25 times peak)
      - 16.18 mW at the typical corner, over the workload's toggle phase
@@ -720,6 +1031,16 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
      - 50 mW at 1.25 times peak, macros included
      - 234.0 mW at peak in all, of which sign-off counts 206.1 mW in the tiles and
        macros and 27.9 mW in the top's own cells
+     - ``top_route_mesh``
+   * - Load at 1.25 times peak
+     - VDD_PRB 128 mW, VDD 50 mW
+     - VDD_PRB 171.92 mW (161.8 mW in the tiles, 10.1 mW in the probe strips), VDD
+       57.09 mW (40 mW in the SRAMs, 17.1 mW in the top's cells)
+     - ``top_route_mesh``
+   * - Static drop
+     - top 2.5% on each rail at 1.25 times peak, tile 0.4% at peak
+     - top VDD 2.05%, VDD_PRB 1.19%, VSS 1.77% (IR budget), tile 0.28% on VDD and
+       0.27% on VSS
      - ``top_route_mesh``
    * - Macro power and timing
      - 4 mW, typical timing
