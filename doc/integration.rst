@@ -97,7 +97,7 @@ The power intent of ``pcn_top`` is written in UPF 2.1 and goes with the views.
      - Declared
    * - Power domains
      - ``PD_TOP``, the default domain (``-include_scope``), and ``PD_PRB``, which holds
-       ``u_tile_0`` to ``u_tile_7``
+       ``u_tile_0`` to ``u_tile_7`` and, in the hand-off UPF, the 8,192 strip buffers
    * - Supply ports and nets
      - VDD, VDD_PRB and VSS, each port on the net of its name
    * - Supply sets
@@ -121,7 +121,9 @@ therefore fixed by the netlist and not by a ``-clamp_value`` option. Inputs into
 selections must be reloaded after every power-up.
 
 The probe buffer strips are placed in the ``PD_PRB`` regions and tied to VDD_PRB by the
-flow, but the UPF lists only the tiles in ``PD_PRB`` (see Known limits).
+flow. The source UPF (upf/pcn_top.upf) is written for the RTL and lists only the tiles in
+``PD_PRB``. The hand-off UPF is generated from it and the routed netlist by
+scripts/handoff/layout_upf.py and also lists every ``prb_strip_buffer_N`` there.
 
 Software sequence
 -----------------
@@ -581,7 +583,8 @@ of each level (``base`` by default).
        hash, and the size, SHA-256, level, view, corner or mode, variant and source of
        every file
 
-The GDS, SDC and UPF files are copies. Every other view is written from a copy of its
+The GDS and SDC files are copies, and the UPF is the source UPF with the strip buffers
+added to ``PD_PRB``. Every other view is written from a copy of its
 level's database, in an openroad session of its own with two threads. The Liberty models
 are written one corner to a session, because with several corners loaded the fast model
 takes the slow corner's clock-to-output. Each reads its level's SPEF and flow SDC, with
@@ -601,11 +604,12 @@ every Liberty file, links the top netlist to both LEFs and the netlists with sup
 the kit's typical models, and times each level at all three corners in ``func`` and at SS
 in ``shift`` from the hand-off's own netlist, SPEF and SDC, with every loaded net
 annotated. It then compares the ports of netlist, LEF and Liberty and the names in the
-UPF with the netlist and the LEF. A miss exits with 1 and a check that could not run with
+UPF with the netlist and the LEF, and it misses any strip buffer of the netlist that is
+not in ``PD_PRB``. A miss exits with 1 and a check that could not run with
 2. The tile flow's view check (bands open, every port, fast model faster) also runs on
 the tile's views. ``make handoff-check-spoiled`` shows that the check fails on a copy
-with the tile's slow Liberty cut in half, the tile's SPEF cut after 1,000 nets and the
-top's SPEF removed.
+with the tile's slow Liberty cut in half, the tile's SPEF cut after 1,000 nets, the
+top's SPEF removed and the source UPF in place of the hand-off's.
 
 Known limits
 ------------
@@ -625,9 +629,9 @@ the chip.
   sets. The flow builds the domains, regions and supply connections with its own
   scripts, and the read-back check compares names only. Power-aware checks of the chip
   must read the UPF with their own tools.
-- The UPF lists only ``u_tile_0`` to ``u_tile_7`` in ``PD_PRB``. The 8,192 strip buffers
-  (``prb_strip_buffer_N``) are on VDD_PRB in the layout and in the netlist with supplies,
-  but a tool that follows the UPF places them in ``PD_TOP``.
+- The source UPF lists only ``u_tile_0`` to ``u_tile_7`` in ``PD_PRB``, because the strip
+  buffers are made by the flow. A tool that reads it with the RTL places nothing of the
+  strips. Use the hand-off UPF with the netlists.
 - The top's GDS repeats the standard-cell shapes of the tile. The merge lays the tile's
   copy of each kit cell over the kit's own, and those cells carry every shape twice with
   identical geometry. The merged layout is unchanged, but a tool that counts shapes

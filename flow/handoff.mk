@@ -119,9 +119,13 @@ $(HANDOFF_OUT)/sdc/%.sdc: $(HANDOFF_ROOT)/constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_OUT)/upf/%.upf: $(HANDOFF_ROOT)/upf/%.upf
+# The RTL UPF names the tiles only. The handoff's also names every strip
+# buffer of the routed netlist, which the flow places on VDD_PRB, so that a
+# tool reading it keeps them out of PD_TOP.
+$(HANDOFF_OUT)/upf/pcn_top.upf: $(HANDOFF_ROOT)/upf/pcn_top.upf $(HANDOFF_OUT)/verilog/pcn_top.v \
+        $(HANDOFF_SCRIPTS)/layout_upf.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/layout_upf.py --upf $< --netlist $(word 2,$^) --out $@
 
 # MANIFEST
 HANDOFF_FILES := \
@@ -160,8 +164,10 @@ $(HANDOFF_WORK)/check.ok: $(HANDOFF_OUT)/MANIFEST.tsv $(wildcard $(HANDOFF_SCRIP
 	touch $@
 
 # The check must fail on a copy of the handoff with the tile's slow Liberty cut
-# in half, the tile's SPEF cut after its first 1000 nets and the top's SPEF
-# removed, and name all three.
+# in half, the tile's SPEF cut after its first 1000 nets, the top's SPEF
+# removed and the RTL UPF in place of the handoff's, and name all four. The
+# copy shares its files with the handoff through hard links, so each spoiled
+# file is written anew and moved over its link.
 HANDOFF_SPOILED := $(HANDOFF_WORK)/spoiled
 HANDOFF_TILE_SPEF := spef/pcn_tile_$(HANDOFF_RC_CORNER).spef
 HANDOFF_TOP_SPEF := spef/pcn_top_$(HANDOFF_RC_CORNER).spef
@@ -177,14 +183,17 @@ handoff-check-spoiled:
 	    > $(HANDOFF_SPOILED)/$(HANDOFF_TILE_SPEF).cut
 	mv $(HANDOFF_SPOILED)/$(HANDOFF_TILE_SPEF).cut $(HANDOFF_SPOILED)/$(HANDOFF_TILE_SPEF)
 	rm $(HANDOFF_SPOILED)/$(HANDOFF_TOP_SPEF)
+	cp $(HANDOFF_ROOT)/upf/pcn_top.upf $(HANDOFF_SPOILED)/upf/pcn_top.upf.rtl
+	mv $(HANDOFF_SPOILED)/upf/pcn_top.upf.rtl $(HANDOFF_SPOILED)/upf/pcn_top.upf
 	$(HANDOFF_CHECK) --handoff $(HANDOFF_SPOILED) --work $(HANDOFF_WORK)/check_spoiled \
 	    > $(HANDOFF_WORK)/check_spoiled.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check_spoiled.log; \
 	    if [ $$status -ne 1 ]; then echo "FAIL the spoiled handoff gave exit $$status, expected 1"; exit 1; fi
 	@for text in 'lib/pcn_tile_slow.lib can.t be read' '$(HANDOFF_TOP_SPEF) is missing' \
-	        'pcn_top slow func: could not run' 'pcn_tile typical func: $(HANDOFF_TILE_SPEF) annotates 1000 of'; do \
+	        'pcn_top slow func: could not run' 'pcn_tile typical func: $(HANDOFF_TILE_SPEF) annotates 1000 of' \
+	        '8192 of 8192 strip buffers of verilog/pcn_top.v are no elements of PD_PRB'; do \
 	    grep -q "MISS .*$$text" $(HANDOFF_WORK)/check_spoiled.log || { echo "FAIL no miss for: $$text"; exit 1; }; \
 	done
-	@echo "PASS spoiled handoff: the cut Liberty, the cut SPEF and the missing SPEF were caught"
+	@echo "PASS spoiled handoff: the cut Liberty, the cut SPEF, the missing SPEF and the RTL UPF were caught"
 
 # TARGETS
 # Each session is pinned to HANDOFF_THREADS, so the views are built one at a time.

@@ -243,24 +243,39 @@ def check_upf(results, handoff, top_netlist, pg_ports, lef_supplies):
     path = handoff / "upf" / "pcn_top.upf"
     if not path.is_file() or not top_netlist.is_file():
         return
-    text = path.read_text()
-    netlist = top_netlist.read_text()
-    elements = []
+    text = re.sub(r"\\\n\s*", " ", path.read_text())
+    instances = set(re.findall(r"^\s*\S+\s+([^\s(]+)\s*\(", top_netlist.read_text(), re.M))
+    domains = {}
     for match in re.finditer(r"create_power_domain\s+(\S+)([^\n]*)", text):
         listed = re.search(r"-elements\s+\{([^}]*)\}", match.group(2))
         if listed:
-            elements += listed.group(1).split()
-    absent = [name for name in elements if not re.search(rf"^\s*\S+\s+{re.escape(name)}\s*\(", netlist, re.M)]
+            domains[match.group(1)] = listed.group(1).split()
+    elements = [name for names in domains.values() for name in names]
+    absent = [name for name in elements if name not in instances]
     if absent:
-        results.miss(f"upf/pcn_top.upf names {' '.join(absent)}, which verilog/pcn_top.v lacks")
+        results.miss(f"upf/pcn_top.upf names {len(absent)} elements that verilog/pcn_top.v lacks, "
+                     f"such as {' '.join(absent[:5])}")
+
+    # The flow places the strip buffers on VDD_PRB, so PD_PRB must name each one.
+    buffers = sorted((name for name in instances if re.fullmatch(r"prb_strip_buffer_\d+", name)),
+                     key=lambda name: int(name.rsplit("_", 1)[1]))
+    in_domain = set(domains.get("PD_PRB", []))
+    outside = [name for name in buffers if name not in in_domain]
+    if not buffers:
+        results.miss("verilog/pcn_top.v has no prb_strip_buffer instances")
+    if outside:
+        results.miss(f"{len(outside)} of {len(buffers)} strip buffers of verilog/pcn_top.v are no elements "
+                     f"of PD_PRB: {' '.join(outside[:4])}")
+
     supplies = re.findall(r"create_supply_port\s+(\S+)", text)
     for name in supplies:
         if pg_ports is not None and name not in pg_ports:
             results.miss(f"the UPF supply port {name} is no port of verilog/pcn_top_pg.v")
         if lef_supplies is not None and name not in lef_supplies:
             results.miss(f"the UPF supply port {name} is no pin of lef/pcn_top.lef")
-    results.row("upf", f"{len(elements)} domain elements, supplies {' '.join(supplies)}",
-                "names only; read_upf takes no UPF 2.1 supply sets")
+    results.row("upf", f"{len(buffers) - len(outside)} strip buffers in PD_PRB",
+                f"{len(elements)} domain elements, supplies {' '.join(supplies)}, "
+                f"names only (read_upf takes no UPF 2.1 supply sets)")
 
 
 class Check:
