@@ -3,10 +3,11 @@ Amberjack-PCN design review
 
 The plan was reviewed in three independent passes over the requirements and the plan,
 each looking for one class of fault (ordinary operation, limits and mode changes,
-budgets), and DR-16 to DR-20 come from a second read of the plan. DR-21 onward come from
+budgets), and DR-16 to DR-20 come from a second read of the plan. DR-21 to DR-24 come from
 one review of the top's power grid against the requirements and the plan, and some of
-their fixes are in the grid scripts. Every other fix is in the Amberjack-PCN plan or
-interface. Bench runs are ``+test=NAME`` runs of the top-level testbench.
+their fixes are in the grid scripts. DR-25 comes from the flat timing of the closing
+run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
+``+test=NAME`` runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +95,7 @@ interface. Bench runs are ``+test=NAME`` runs of the top-level testbench.
      - Two bump rows over the spine (eight VDD bumps), each macro beside a VDD bump, VDD
        held to 2.0% at peak.
      - IR analysis at 1.25 times peak with the bumps as sources (``make ir-report``) and
-       sign-off's ir on ``top_route_mesh``: VDD 2.05% at 1.25 times peak and 1.74% of the
+       sign-off's ir on ``release_1_0``: VDD 1.14% at 1.25 times peak and 1.92% of the
        top at peak. The flow's first grid missed it (5.3 to 7.2%, runs/top_grid.rst).
    * - DR-11
      - serious
@@ -212,7 +213,7 @@ interface. Bench runs are ``+test=NAME`` runs of the top-level testbench.
        line's registers and put a strap over its pin column. The north macros' 1.44 to
        1.56% is inside the top's 2.5% share, and DR-10's macro beside a VDD bump holds
        for the south row only.
-     - ``make ir-report`` on ``top_route_mesh`` (VDD 2.05% at 1.25 times peak)
+     - ``make ir-report`` on ``release_1_0`` (VDD 1.14% at 1.25 times peak)
    * - DR-24
      - minor
      - The plan gives each tile a band of 16 tracks in every 48 M6 tracks (3.072 um), and
@@ -222,3 +223,14 @@ interface. Bench runs are ``+test=NAME`` runs of the top-level testbench.
      - The plan now states the built bands, 1.92 um wide at a 5.76 um pitch midway between
        the strap pairs, 15 to a tile.
      - tile view check (bands read from the tile database) on ``top_route_mesh``
+   * - DR-25
+     - serious
+     - The plan closes the tile's probe hold for 8 ps after the top's clock reference, the
+       least delay of a BUFx2 strip buffer, and the top is signed off with the tile's
+       Liberty view. The view leaves out the derates of the tile's own clock and data
+       paths and the slew at its clock pin. Flat timing of ``top_route_mesh`` missed hold
+       at FF by up to 12.6 ps at the probe pins of every tile, where sign-off passed, and
+       the top can't repair the strip nets, which it keeps untouched.
+     - Each probe strip buffer is an ``HB4xp67_ASAP7_75t_L``, which takes about 27 ps at
+       FF. The plan's port budgets give the margin that this leaves (run ``strip_hold``).
+     - ``make flat-timing`` in the release run ``release_1_0``

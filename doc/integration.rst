@@ -636,9 +636,9 @@ the chip.
   copy of each kit cell over the kit's own, and those cells carry every shape twice with
   identical geometry. The merged layout is unchanged, but a tool that counts shapes
   counts them twice.
-- Flat timing at FF, with the top's ports timed from the top's clock arrival, shows hold
-  misses at the probe inputs into the tiles of up to -12.0 ps, in tile 0, in both modes
-  (run ``top_route``, ``make flat-timing``). Sign-off with the tile's views, which takes
-  the tile by its Liberty model, does not show them. Until the top is repaired against
-  flat timing, the chip must give the probe ports a minimum delay of at least 12.0 ps at
-  FF instead of 0.
+- The top is signed off with the tile's Liberty views, which leave out the derates of
+  the tile's own paths and the slew at its clock pin. Flat timing of both netlists is
+  therefore part of ``make signoff``. In the release run it reads +23.0 ps of setup at SS
+  and +4.2 ps of hold at FF (inside ``u_tile_6``), and +20.7 ps of hold at the probe pins
+  into the tiles, which the strip's hold buffers give. A chip flow that times the block
+  by its views alone must keep the probe ports' minimum delay at 0 or more.

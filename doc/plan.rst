@@ -873,9 +873,10 @@ The macro abstract carries no power, and each macro is counted at the specificat
 4 mW. The drop is first analysed at the floorplan with the bumps as sources, before
 routing.
 
-On the routed top of run ``top_route_mesh`` the analysis takes each tile at 1.25 times
-its sign-off peak (20.23 mW) and each SRAM at 5 mW. Each bump feeds the M9 straps of its
-net under its pad, at the points counted below.
+On the routed top of the release run ``release_1_0`` the analysis takes each tile at 1.25
+times its sign-off peak (20.23 mW) and each SRAM at 5 mW. Each bump feeds the M9 straps of
+its net under its pad, at the points counted below. The tile's own drop from its M6 pins
+is added to the top's on each rail (runs/ir_final.rst).
 
 .. list-table::
    :header-rows: 1
@@ -890,24 +891,24 @@ net under its pad, at the points counted below.
    * - VDD
      - 8
      - 160
-     - 57.09
-     - 14.36 mV, 2.05%
-     - 0.45%
-     - Clock buffer just east of the north SRAM of tile 2 (250.6, 175.8)
+     - 54.11
+     - 7.97 mV, 1.14%
+     - 1.36%
+     - Clock buffer just east of the north SRAM of tile 2 (250.6, 176.3)
    * - VDD_PRB
      - 16
      - 328
-     - 171.92
-     - 8.29 mV, 1.19%
-     - 1.31%
-     - Probe strip buffer at the south edge, under tile 5 (130.5, 0.8)
+     - 169.57
+     - 5.14 mV, 0.73%
+     - 1.77%
+     - Supply pin of ``u_tile_5`` (144.3, 50.6)
    * - VSS
      - 24
      - 520
-     - 229.00
-     - 12.37 mV, 1.77%
-     - 0.73%
-     - Clock buffer just east of the north SRAM of tile 0 (78.7, 177.1)
+     - 223.68
+     - 6.97 mV, 1.00%
+     - 1.50%
+     - Clock gate buffer of delay line 2, beside the north SRAM of tile 2 (250.6, 176.6)
 
 Test
 ----
@@ -978,21 +979,21 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
      - ``tile_k7_lvt_rvt``
    * - Top cells
      - about 15,100 (below)
-     - 22,353 and 5,302 taps placed, 24,940 routed, of which 8,192 strip buffers
-     - ``top_trial_place``, ``top_route_mesh``
+     - 22,353 and 5,302 taps placed, 24,948 routed, of which 8,192 strip buffers
+     - ``top_trial_place``, ``release_1_0``
    * - Cells of the whole design
      - about 219,000 (specification), 226,000 placed before the clock trees (below)
-     - 248,412 routed, 24,940 at the top and 27,934 in each tile, taps, fill and decap
+     - 248,420 routed, 24,948 at the top and 27,934 in each tile, taps, fill and decap
        not counted
-     - ``top_route_mesh``
+     - ``release_1_0``
    * - Lane repeaters
      - about 800
      - not measured
      -
    * - SLVT share
      - at most 25% at each level
-     - tile 0% (10,463 LVT, 17,471 RVT), top 3.84% (958 of 24,940)
-     - ``top_route_mesh``
+     - tile 0% (10,463 LVT, 17,471 RVT), top 3.88% (969 of 24,948)
+     - ``release_1_0``
    * - Die size
      - 410 x 312 um
      - 374.5 x 290.8 um, fixed at RTL freeze
@@ -1013,9 +1014,9 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
      - ``top_route_mesh``
    * - Setup at SS and hold at FF, signed off
      - 0 or more, with 30 ps and 8 ps of uncertainty
-     - tile +47.4 and +5.5 ps, top +159.7 and +4.5 ps. Flat timing across both levels
-       misses hold at the probe inputs (Port budgets).
-     - ``top_route_mesh``
+     - tile +47.4 and +5.5 ps, top +137.7 and +6.7 ps. Flat timing across both levels
+       reads +23.0 and +4.2 ps, and +20.7 ps of hold at the probe pins (Port budgets).
+     - ``release_1_0``
    * - Longest wire stage
      - 380 um, 320 ps
      - +193 ps of setup slack with ideal clocks. As built the output registers sit by
@@ -1029,23 +1030,25 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
      - ``top_route_mesh``
    * - Top power on VDD
      - 50 mW at 1.25 times peak, macros included
-     - 234.0 mW at peak in all, of which sign-off counts 206.1 mW in the tiles and
-       macros and 27.9 mW in the top's own cells
-     - ``top_route_mesh``
+     - 232.1 mW at peak in all, of which sign-off counts 206.1 mW in the tiles and
+       macros and 26.0 mW in the top's own cells
+     - ``release_1_0``
    * - Load at 1.25 times peak
      - VDD_PRB 128 mW, VDD 50 mW
-     - VDD_PRB 171.92 mW (161.8 mW in the tiles, 10.1 mW in the probe strips), VDD
-       57.09 mW (40 mW in the SRAMs, 17.1 mW in the top's cells)
-     - ``top_route_mesh``
+     - VDD_PRB 169.57 mW (161.8 mW in the tiles, 7.8 mW in the probe strips), VDD
+       54.11 mW (40 mW in the SRAMs, 14.1 mW in the top's cells)
+     - ``release_1_0``
    * - Static drop
      - top 2.5% on each rail at 1.25 times peak, tile 0.4% at peak
-     - top VDD 2.05%, VDD_PRB 1.19%, VSS 1.77% (IR budget), tile 0.28% on VDD and
-       0.27% on VSS
-     - ``top_route_mesh``
+     - at 1.25 times peak, top VDD 1.14%, VDD_PRB 0.73%, VSS 1.00% (IR budget), tile
+       0.21% on its VDD and 0.20% on VSS, summed VDD_PRB 0.94% and VSS 1.19%. At peak,
+       sign-off reads the top at 1.92% and the tile at 0.28%.
+     - ``release_1_0``
    * - Macro power and timing
      - 4 mW, typical timing
-     - stays an estimate
-     -
+     - 5.59 mW at peak in sign-off's power, from the macro's Liberty. Timing stays an
+       estimate.
+     - ``release_1_0``
 
 The cells of the top come to about 15,100 in all:
 

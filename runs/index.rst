@@ -188,3 +188,13 @@ and DRC are counted only after routing.
      - not rerouted
      - 8,192 strip buffers, 0.378 um each
      - strip_hold.rst
+   * - ``release_1_0``
+     - both levels, ``make signoff`` from an empty build folder, commit ``49ce8e7``
+     - GDS, SIGNOFF PASS at both levels, every own check passes
+     - +137.7
+     - 0
+     - +6.7 (flat +4.2)
+     - 0
+     - 0
+     - 24,948 cells, 54.9%, 3.88% SLVT, IR 1.92% at peak
+     - release_1_0.rst, ir_final.rst, clamp_sim.rst

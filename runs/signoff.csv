@@ -19,16 +19,16 @@ pcn_top,bench_fixed_latency_cycles,7
 pcn_top,bench_lane_words_per_kcycle,1000
 pcn_top,bench_peak_from_ns,19048.5
 pcn_top,bench_peak_to_ns,21048.5
-pcn_top,cell_area_um2,3028.94
+pcn_top,cell_area_um2,3267.14
 pcn_top,core_area_um2,108509
 pcn_top,die_area_um2,108914
 pcn_top,excepted_endpoints,5764
 pcn_top,exceptions,12
-pcn_top,hold_slack_ns,0.00445
+pcn_top,hold_slack_ns,0.006654
 pcn_top,max_delays_ns,30
 pcn_top,period_ns,1
-pcn_top,power_mw,233.995
-pcn_top,setup_slack_ns,0.1597
+pcn_top,power_mw,232.064
+pcn_top,setup_slack_ns,0.137698
 pcn_top,synth_cells,13098
 pcn_top,timed_endpoints,30686
-pcn_top,wire_length_um,285302
+pcn_top,wire_length_um,284959

@@ -7,83 +7,93 @@ ASAP7. Eight hardened concentrator tiles (`pcn_tile`) sit on the switchable rail
 the always-on top (`pcn_top`) holds the AHB-Lite registers, the isolation clamps, eight
 delay-line SRAM macros and the lane output registers.
 
-![Routed top](runs/top_route_mesh.png)
+![Routed top](runs/release_1_0.png)
 
-The picture is the routed top of the closing run (`top_route_mesh`): the eight tiles as
+The picture is the routed top of release 1.0 (run `release_1_0`): the eight tiles as
 hardened blocks in two rows, the eight SRAM macros in the spine under their tiles' lane
 pins, the spine's cells and fill in green with the flops darker, and the probe buffer
 strips along the north and south edges.
 
+## Release 1.0
+
+Release 1.0 is commit `49ce8e7`, tagged `v1.0`. Its release run `release_1_0` ran
+`make signoff` in a new clone with an empty build folder (runs/release_1_0.rst) and gave
+SIGNOFF PASS for `pcn_tile` and `pcn_top`. Every own check of `make signoff` passed too:
+flat timing, level figures, scan shift of both levels, clamp and reset simulations on the
+final netlist, IR of both levels and the hand-off read-back. Later commits change only
+documents, run records and the pending list.
+
 ## Targets and results
 
-Each figure names the run that made it; runs/index.rst lists the runs and their records.
-Every figure is from the closing run `top_route_mesh`, which ran `make signoff` on
-commit `37a1c68`; its sign-off steps read the top's SDC of `46626ec`, which differs only
-in two exceptions that the flow mode keeps (runs/top_route_mesh.rst). Later commits
-change only documents, run records and the pending list.
-Figures that rest on the SRAM model, which has a typical view only and no power, are
-estimates.
+Every figure is from the release run `release_1_0` on commit `49ce8e7`, except where a
+row names another run. runs/index.rst lists the runs and their records. Figures that rest
+on the SRAM model, which has a typical view only, are estimates.
 
-| Target | Specification | Measured | Run | Commit |
-| --- | --- | --- | --- | --- |
-| Lane words in each 1,000 trace cycles | 1000 | 1000 | bench `workload` | `37a1c68` |
-| Fixed latency, pin to lane, less the delay | at most 10 cycles | 7 | bench `workload` | `37a1c68` |
-| Mutants caught, all modules | 26 of 30 | 30 of 30 | `top_route_mesh`, sign-off | `37a1c68` |
-| Mutants caught, control logic | 14 of 20 | 19 of 20, the survivor proved equivalent | `top_route_mesh` sign-off; `make mutant-proofs` in CI | `37a1c68`, `653ea3b` |
-| RTL line and branch coverage | 90% each | 99.3% and 98.3% | `top_route_mesh`, sign-off | `37a1c68` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `top_route_mesh` | `37a1c68` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `top_route_mesh` | `37a1c68` |
-| Tile setup at SS and hold at FF, routed | no negative slack | +47.4 ps and +5.5 ps | `top_route_mesh` | `37a1c68` |
-| Top setup at SS and hold at FF, routed | no negative slack | +159.7 ps and +4.5 ps | `top_route_mesh` | `37a1c68` |
-| Flat timing across both levels | no negative slack | setup passes; hold -12.6 ps at FF at the probe inputs into the tiles | `top_route_mesh`, `make flat-timing` | `37a1c68` |
-| Top clock skew, `trace_clk`, SS | sign-off's port skew | 42.5 ps over the registers, 25.7 ps at port registers | `top_route_mesh` | `37a1c68` |
-| Power at peak load | none stated | tile 16.18 mW, top 234.0 mW with the tiles and macros | `top_route_mesh` | `37a1c68` |
-| Static IR drop at peak, sign-off | tile 0.4%, top 2.0% | tile 0.28%, top 1.74% | `top_route_mesh` | `37a1c68` |
-| Static IR drop at 1.25 times peak, own analysis | 3% a rail (top's share 2.5%) | VDD 2.05%, VDD_PRB 1.19%, VSS 1.77%; with the tile's 0.35%, VDD_PRB 1.54% | `top_route_mesh`, `make ir-report` | `37a1c68` |
-| Clamp simulation, final netlist | every lane, status and scan output known | pass, 2,572 trace cycles | `top_route_mesh`, `make clamp-sim` | `37a1c68` |
-| Reset X check, final netlist | every output known after reset | pass, 40 control bits known, both reset orders | `top_route_mesh`, `make reset-x-sim` | `37a1c68` |
-| Scan shift, every chain | all chains flush | tile 4 of 4, top 33 of 33 | `top_route_mesh`, `make tile-scan-sim top-scan-sim` | `37a1c68` |
-| SLVT share | at most 25% a level | tile 0%, top 3.84% | `top_route_mesh`, `make level-checks` | `37a1c68` |
-| Channels between tiles | at most 12 um | 9.882 um | `top_route_mesh`, `make level-checks` | `37a1c68` |
-| Placed cells | about 219,000 | 223,472 in the tiles and 24,940 at the top | `top_route_mesh` | `37a1c68` |
-| Die | about 410 x 312 um | 374.544 x 290.790 um, frozen | `top_route_mesh` | `37a1c68` |
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Lane words in each 1,000 trace cycles | 1000 | 1000 | sign-off bench `workload` |
+| Fixed latency, pin to lane, less the delay | at most 10 cycles | 7 | sign-off bench `workload` |
+| Mutants caught, all modules | 26 of 30 | 30 of 30 | sign-off `mutants` |
+| Mutants caught, control logic | 14 of 20 | 19 of 20, the survivor proved equivalent | sign-off `mutants`; `make mutant-proofs` in CI |
+| RTL line and branch coverage | 90% each | 99.3% and 98.3% | sign-off `coverage` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run` |
+| Tile setup at SS and hold at FF, routed | no negative slack | +47.4 ps and +5.5 ps | sign-off `slack` |
+| Top setup at SS and hold at FF, routed | no negative slack | +137.7 ps and +6.7 ps | sign-off `slack` |
+| Flat timing across both levels, 3 corners, 2 modes | no negative slack | setup +23.0 ps at SS, hold +4.2 ps at FF; probe pins into the tiles +20.7 ps | `make flat-timing` |
+| Top clock skew, `trace_clk`, SS | sign-off's port skew | 48.7 ps over the registers, 27.9 ps at port registers | sign-off `clocks`, `make level-checks` |
+| Power at peak load | none stated | tile 16.18 mW, top 232.1 mW with the tiles and macros | sign-off `power` |
+| Static IR drop at peak, sign-off | tile 0.4%, top 2.0% | tile 0.28%, top 1.92% | sign-off `ir` |
+| Static IR drop at 1.25 times peak, top plus tile | 3% a rail | VDD 1.14%, VDD_PRB 0.94%, VSS 1.19% | `make ir-report` (runs/ir_final.rst) |
+| Clamp simulation, final netlist | every lane, status and scan output known | pass, 2,572 trace cycles | `make clamp-sim` (runs/clamp_sim.rst) |
+| Reset X check, final netlist | every output known after reset | pass, 40 control bits known, both reset orders | `make reset-x-sim` |
+| Scan shift, every chain | all chains flush | tile 4 of 4, top 33 of 33 | `make tile-scan-sim top-scan-sim` |
+| SLVT share | at most 25% a level | tile 0%, top 3.88% | `make level-checks` |
+| Channels between tiles | at most 12 um | 9.882 um | `make level-checks` |
+| Placed cells | about 219,000 | 223,472 in the tiles and 24,948 at the top | sign-off figures |
+| Die | about 410 x 312 um | 374.544 x 290.790 um, frozen | `make level-checks` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, UPF | 23 files read back, 0 misses | `make handoff` |
 
 ## Status
 
-Both levels give SIGNOFF PASS from `make signoff` (run `top_route_mesh`). The design is
-not yet released: one own check fails and the release run has not been made.
-
 Closed:
 
-- Interface specification (doc/interface.rst), plan (doc/plan.rst), integration notes
-  (doc/integration.rst) and the design review table (doc/design_review.rst). The RTL is
-  frozen at commit `9ca280b`.
+- Interface specification (doc/interface.rst), plan with the floorplan, grids and clock
+  trees as built (doc/plan.rst), integration notes (doc/integration.rst) and the design
+  review table (doc/design_review.rst). The RTL is frozen at commit `9ca280b`.
 - Reference model (model/), full-size RTL of both levels at K = 7 (rtl/) and the SRAM
   macro's own simulation model (sim/).
 - Top-level testbench of twelve runs, passing on the RTL and on both netlists of each
-  level from every start that gate-level simulation applies (runs/gatesim.rst). Power
-  is taken over the workload's toggle phase, the peak load.
+  level (runs/gatesim.rst). Power is taken over the workload's toggle phase, the peak
+  load.
 - Both levels through clock tree, routing and GDS, with the top's scan (33 chains, each
-  scan output gated by `scan_mode`), its bump-fed M7 to M9 mesh, and an ECO stage on
-  the routed top (`make top-eco`) that repairs what the routed extraction shows.
+  scan output gated by `scan_mode`), its bump-fed M7 to M9 mesh, its probe strips of
+  hold buffers (runs/strip_hold.rst), and an ECO stage on the routed top
+  (`make top-eco`) that repairs what the routed extraction shows.
 - `make handoff`: GDS, LEF, Liberty for each corner, netlists with and without supply
-  pins, SPEF, SDC for each mode and the UPF of both levels, with a manifest and a check
-  that reads every view back.
+  pins, SPEF, SDC for each mode and the UPF (with the strip buffers in `PD_PRB`), with a
+  manifest and a check that reads every view back.
 - The project's own checks, each with a spoiled input that it must fail: flat timing,
   SLVT share, outlines, channels, latency, skew and clock-pin slew (scripts/checks), the
   scan shift simulation of both levels (scripts/scan), the four-state clamp and reset
-  simulations (scripts/xsim) and the IR drop of each rail at 1.25 times peak with the
-  bumps as sources (scripts/ir).
+  simulations (scripts/xsim), and the IR drop of each rail at 1.25 times peak with the
+  tile's and the top's shares summed (scripts/ir).
 
-Open:
+Open and known limits:
 
-- Flat timing fails at FF (listed in signoff/pending): the probe inputs into every tile miss hold by 6.6 to 12.6 ps
-  when the top's ports are timed from the top's clock arrival. Sign-off, which times
-  the top with the tile's Liberty views, does not see it, so the ECO stage does not
-  repair it.
-- The release run (a second `make signoff` from a clean checkout) and the `v1.0` tag.
-- The UPF lists only the eight tiles in `PD_PRB`, and the probe buffer strips, which
-  the layout puts on VDD_PRB, are not in it (integration notes, Known limits).
+- The flat hold margin is +4.2 ps at FF, inside a tile, below the 10 ps that the flow
+  repairs to. The tile alone has +5.5 ps.
+- The own IR analysis counts the specification's 4 mW for each SRAM macro. The macro's
+  Liberty gives 5.59 mW at peak, which sign-off's power and IR use. At that load the
+  sums read VDD 1.27% and VSS 1.48% (runs/ir_final.rst).
+- The source UPF is written for the RTL and lists only the tiles in `PD_PRB`. The
+  hand-off UPF lists the strip buffers too. No tool of the flow reads UPF 2.1, so the
+  hand-off check compares names only.
+- `make top-scan-enable`, the slew of the top's `scan_en` tree with routed parasitics,
+  is not a step of `make signoff`.
+- The kit's extraction rules hold one model, so one SPEF of each level serves all three
+  corners.
+- Integration notes, Known limits, lists the rest.
 
 ## Test command
 
@@ -108,10 +118,16 @@ two streams side by side:
 `make signoff` builds both levels to GDS with the top's ECO stage, runs `signoff run` on
 `pcn_tile` and then `pcn_top`, the flat timing, the level figures, the scan shift
 simulations of both levels, the clamp and reset simulations on the final netlist, the
-IR report and `make handoff`, and fails on any miss. It takes about three hours and
-runs outside CI. `SIGNOFF_RECORD=--record` writes the sign-off figures into
-runs/signoff.csv. `make handoff` alone builds the hand-off views into build/handoff/
-from the final databases and reads each back.
+IR report of both levels and `make handoff`, and fails on any miss. It takes about
+three and a half hours and runs outside CI. `SIGNOFF_RECORD=--record` writes the
+sign-off figures into runs/signoff.csv.
+
+## Hand-off views
+
+`make handoff` builds the hand-off views into build/handoff/ from the final databases
+(the tile's routed database and the top's ECO database) and reads each back with
+`make handoff-check`. MANIFEST.tsv there lists every file with the commit and the
+database that made it. The integration notes (doc/integration.rst) describe each view.
 
 ## Tools
 
