@@ -113,12 +113,13 @@ Own checks
    * - Reset X check, final netlist
      - pass: 40 control bits known after reset, with either reset released first
    * - IR drop at 1.25 times peak, bumps as sources (tile 20.2 mW each)
-     - pass: VDD 2.05%, VDD_PRB 1.19%, VSS 1.77% against the top's 2.5%. These count
-       each cell's power twice or more (ir_final.rst), and the corrected analysis of
-       the same databases reads 1.15%, 0.82% and 1.00%
+     - pass: VDD 2.05%, VDD_PRB 1.19%, VSS 1.77% against the top's 2.5%. These add each
+       cell's own power to the load set for it (ir_final.rst), and the corrected
+       analysis of the same databases reads 1.15%, 0.82% and 1.00%
    * - Hand-off views (``make handoff``)
      - pass: 23 files written and read back with 0 misses, every loaded net annotated by
        its SPEF
+
 The flat hold miss sits between the probe ports and the tiles' input registers, whose
 clock arrives after the top's mean arrival, from which the probe ports are timed.
 Sign-off times the top with the tile's Liberty views, which pass these pins, so the ECO
