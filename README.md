@@ -25,34 +25,34 @@ documents, run records and the pending list.
 
 ## Targets and results
 
-Every figure is from the release run `release_1_0` on commit `49ce8e7`, except where a
-row names another run. runs/index.rst lists the runs and their records. Figures that rest
+Every figure is from the release run `release_1_0` on commit `49ce8e7`. The mutant
+proof also runs in CI. runs/index.rst lists the runs and their records. Figures that rest
 on the SRAM model, which has a typical view only, are estimates.
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Lane words in each 1,000 trace cycles | 1000 | 1000 | sign-off bench `workload` |
-| Fixed latency, pin to lane, less the delay | at most 10 cycles | 7 | sign-off bench `workload` |
-| Mutants caught, all modules | 26 of 30 | 30 of 30 | sign-off `mutants` |
-| Mutants caught, control logic | 14 of 20 | 19 of 20, the survivor proved equivalent | sign-off `mutants`; `make mutant-proofs` in CI |
-| RTL line and branch coverage | 90% each | 99.3% and 98.3% | sign-off `coverage` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run` |
-| Tile setup at SS and hold at FF, routed | no negative slack | +47.4 ps and +5.5 ps | sign-off `slack` |
-| Top setup at SS and hold at FF, routed | no negative slack | +137.7 ps and +6.7 ps | sign-off `slack` |
-| Flat timing across both levels, 3 corners, 2 modes | no negative slack | setup +23.0 ps at SS, hold +4.2 ps at FF; probe pins into the tiles +20.7 ps | `make flat-timing` |
-| Top clock skew, `trace_clk`, SS | sign-off's port skew | 48.7 ps over the registers, 27.9 ps at port registers | sign-off `clocks`, `make level-checks` |
-| Power at peak load | none stated | tile 16.18 mW, top 232.1 mW with the tiles and macros | sign-off `power` |
-| Static IR drop at peak, sign-off | tile 0.4%, top 2.0% | tile 0.28%, top 1.92% | sign-off `ir` |
-| Static IR drop at 1.25 times peak, top plus tile | 3% a rail | VDD 1.14%, VDD_PRB 0.94%, VSS 1.19% | `make ir-report` (runs/ir_final.rst) |
-| Clamp simulation, final netlist | every lane, status and scan output known | pass, 2,572 trace cycles | `make clamp-sim` (runs/clamp_sim.rst) |
-| Reset X check, final netlist | every output known after reset | pass, 40 control bits known, both reset orders | `make reset-x-sim` |
-| Scan shift, every chain | all chains flush | tile 4 of 4, top 33 of 33 | `make tile-scan-sim top-scan-sim` |
-| SLVT share | at most 25% a level | tile 0%, top 3.88% | `make level-checks` |
-| Channels between tiles | at most 12 um | 9.882 um | `make level-checks` |
-| Placed cells | about 219,000 | 223,472 in the tiles and 24,948 at the top | sign-off figures |
-| Die | about 410 x 312 um | 374.544 x 290.790 um, frozen | `make level-checks` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, UPF | 23 files read back, 0 misses | `make handoff` |
+| Target | Specification | Measured | Run | Commit |
+| --- | --- | --- | --- | --- |
+| Lane words in each 1,000 trace cycles | 1000 | 1000 | `release_1_0`, sign-off bench `workload` | `49ce8e7` |
+| Fixed latency, pin to lane, less the delay | at most 10 cycles | 7 | `release_1_0`, sign-off bench `workload` | `49ce8e7` |
+| Mutants caught, all modules | 26 of 30 | 30 of 30 | `release_1_0`, sign-off `mutants` | `49ce8e7` |
+| Mutants caught, control logic | 14 of 20 | 19 of 20, the survivor proved equivalent | `release_1_0`, sign-off `mutants`; `make mutant-proofs` in CI | `49ce8e7`, CI at `8c2b4a2` |
+| RTL line and branch coverage | 90% each | 99.3% and 98.3% | `release_1_0`, sign-off `coverage` | `49ce8e7` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `release_1_0`, `signoff run` | `49ce8e7` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `release_1_0`, `signoff run` | `49ce8e7` |
+| Tile setup at SS and hold at FF, routed | no negative slack | +47.4 ps and +5.5 ps | `release_1_0`, sign-off `slack` | `49ce8e7` |
+| Top setup at SS and hold at FF, routed | no negative slack | +137.7 ps and +6.7 ps | `release_1_0`, sign-off `slack` | `49ce8e7` |
+| Flat timing across both levels, 3 corners, 2 modes | no negative slack | setup +23.0 ps at SS, hold +4.2 ps at FF; probe pins into the tiles +20.7 ps | `release_1_0`, `make flat-timing` | `49ce8e7` |
+| Top clock skew, `trace_clk`, SS | sign-off's port skew | 48.7 ps over the registers, 27.9 ps at port registers | `release_1_0`, sign-off `clocks`, `make level-checks` | `49ce8e7` |
+| Power at peak load | none stated | tile 16.18 mW, top 232.1 mW with the tiles and macros | `release_1_0`, sign-off `power` | `49ce8e7` |
+| Static IR drop at peak, sign-off | tile 0.4%, top 2.0% | tile 0.28%, top 1.92% | `release_1_0`, sign-off `ir` | `49ce8e7` |
+| Static IR drop at 1.25 times peak, top plus tile | 3% a rail | VDD 1.14%, VDD_PRB 0.94%, VSS 1.19% | `release_1_0`, `make ir-report` (runs/ir_final.rst) | `49ce8e7` |
+| Clamp simulation, final netlist | every lane, status and scan output known | pass, 2,572 trace cycles | `release_1_0`, `make clamp-sim` (runs/clamp_sim.rst) | `49ce8e7` |
+| Reset X check, final netlist | every output known after reset | pass, 40 control bits known, both reset orders | `release_1_0`, `make reset-x-sim` | `49ce8e7` |
+| Scan shift, every chain | all chains flush | tile 4 of 4, top 33 of 33 | `release_1_0`, `make tile-scan-sim top-scan-sim` | `49ce8e7` |
+| SLVT share | at most 25% a level | tile 0%, top 3.88% | `release_1_0`, `make level-checks` | `49ce8e7` |
+| Channels between tiles | at most 12 um | 9.882 um | `release_1_0`, `make level-checks` | `49ce8e7` |
+| Placed cells | about 219,000 | 223,472 in the tiles and 24,948 at the top | `release_1_0`, sign-off figures | `49ce8e7` |
+| Die | about 410 x 312 um | 374.544 x 290.790 um, frozen | `release_1_0`, `make level-checks` | `49ce8e7` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, UPF | 23 files read back, 0 misses | `release_1_0`, `make handoff` | `49ce8e7` |
 
 ## Status
 
