@@ -577,8 +577,8 @@ pins as M4 rails across its width. Each macro is placed R0 under the lane pins o
 tile, just east of their centre, so that its pin edge faces west towards the lane pins,
 where the write, read and hold-buffer cells of its delay line are placed. North macros
 sit at the top of the spine and south macros at the bottom, each with a row band for its
-registers between it and its tile. A 1 um halo around each macro keeps standard cells off
-its edges.
+registers between it and its tile. A halo of 1.08 um around each macro (20 placement
+sites across, four rows high) keeps standard cells off its edges.
 
 The bump map puts the VDD bumps of the upper spine row in the west bump column of each
 tile and those of the lower row in the east column (Amberjack-PCN integration notes,

@@ -82,6 +82,24 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
 	$(TILE_ORFS) do-gds
 
+# ECO
+# The eco variant starts from the routed tile of the base variant, repairs hold
+# against its routed extraction, routes the tile again and writes its own
+# 6_final.odb and GDS. The base variant stays as it was. Every later step (the
+# tile's views, the top, sign-off and the hand-off) reads the eco variant.
+TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/pcn_tile/eco
+
+$(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb $(TILE_FLOW)/eco.tcl
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+# The final report takes the SDC of the fill step, as in the base variant.
+$(TILE_ECO_RESULTS)/6_final.odb: $(TILE_ECO_RESULTS)/6_1_fill.odb
+	cp $(TILE_ECO_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc
+	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report
+
+$(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_final.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco do-gds
+
 # CHECKS
 # check_placed.tcl fails on an unconstrained endpoint, an SDC name that matches
 # nothing, an illegal macro or an unconnected supply pin. The shift SDC is not
@@ -97,7 +115,7 @@ $(TILE_CHECKS)/gpl.ok: $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC_COPIES) $(TIL
 	$(call tile_check_placed,3_3_place_gp.odb,flow)
 	touch $@
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-gds
+.PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-eco
 .PHONY: tile-check tile-report
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 
@@ -116,6 +134,8 @@ tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.odb
 
 tile-gds: $(TILE_RESULTS)/6_final.gds
+
+tile-eco: $(TILE_ECO_RESULTS)/6_final.gds
 
 tile-check: $(TILE_RESULTS)/$(TILE_CHECK_DB) $(TILE_SDC_COPIES) $(TILE_FLOW_COPIES)
 	$(call tile_check_placed,$(TILE_CHECK_DB),flow)
@@ -137,10 +157,10 @@ tile-report: $(addprefix $(TILE_RESULTS)/,$(addsuffix .odb,$(TILE_REPORT_STAGES)
 # bands open, which check_views.tcl proves on the written LEF.
 TILE_VIEWS := $(TILE_WORK)/views
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,pcn_tile.lef pcn_tile_slow.lib pcn_tile_typical.lib pcn_tile_fast.lib)
-TILE_VIEW_INPUTS := $(TILE_RESULTS)/6_final.odb $(TILE_SRC)/constraints/pcn_tile_flow.sdc $(TILE_FLOW)/write_views.tcl
+TILE_VIEW_INPUTS := $(TILE_ECO_RESULTS)/6_final.odb $(TILE_SRC)/constraints/pcn_tile_flow.sdc $(TILE_FLOW)/write_views.tcl
 
 tile_write_view = VIEW=$(1) VIEWS_DIR=$(TILE_VIEWS) \
-    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/write_views.tcl RUN_LOG_NAME_STEM=views_$(1)
+    $(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TILE_FLOW)/write_views.tcl RUN_LOG_NAME_STEM=views_$(1)
 
 $(TILE_VIEWS)/pcn_tile.lef: $(TILE_VIEW_INPUTS)
 	@mkdir -p $(@D)
@@ -154,7 +174,7 @@ $(TILE_CHECKS)/views.ok: $(TILE_VIEW_FILES) $(TILE_FLOW)/check_views.tcl
 	@mkdir -p $(@D)
 	CHECK_LEF=$(TILE_VIEWS)/pcn_tile.lef CHECK_SLOW_LIB=$(TILE_VIEWS)/pcn_tile_slow.lib \
 	    CHECK_FAST_LIB=$(TILE_VIEWS)/pcn_tile_fast.lib \
-	    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/check_views.tcl RUN_LOG_NAME_STEM=check_views
+	    $(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TILE_FLOW)/check_views.tcl RUN_LOG_NAME_STEM=check_views
 	touch $@
 
 .PHONY: tile-views

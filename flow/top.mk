@@ -122,33 +122,42 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/final_rc.tcl
 	$(TOP_ORFS) do-finish PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 
-# The tiles' layout is merged from the routed tile's GDS. The SRAM macros have
-# none, which GDS_ALLOW_EMPTY accepts.
-TOP_TILE_GDS ?= $(TOP_TILE_RESULTS)/6_final.gds
+# GDS
+# ORFS merges the top with the kit's cells only and leaves pcn_tile empty, as
+# it leaves the SRAM macros, which have no GDS. merge_gds.py then reads the
+# routed tile's GDS into that placeholder and keeps a single copy of every cell
+# the two share. Giving the tile to ORFS as ADDITIONAL_GDS instead lays the
+# tile's copy of each kit cell over the kit's own and doubles its shapes.
+# TOP_GDS_EMPTY is the GDS_ALLOW_EMPTY of config.mk with the tile added.
+TOP_GDS_EMPTY := fake.*|pcn_tile
+TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_TILE_GDS ?= $(TOP_ROOT)/build/pcn_tile/results/asap7/pcn_tile/eco/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_TILE_GDS)
-	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(TOP_TILE_GDS)
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_TILE_GDS) $(TOP_FLOW)/merge_gds.py
+	$(TOP_ORFS) do-gds ADDITIONAL_GDS= GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)'
+	set -o pipefail; $(TOP_PYTHON) $(TOP_FLOW)/merge_gds.py --top $(@D)/6_1_merged.gds --tile $(TOP_TILE_GDS) \
+	    --out $@ 2>&1 | tee $(TOP_LOGS)/6_2_merge_tile.log || { rm -f $@; exit 1; }
 
 # ECO
 # The eco variant starts from the routed top of the base variant and repairs
 # what the routed extraction shows (hold, slew, setup), routes the top again and
 # writes its own 6_final.odb and GDS. The base variant stays as it was, so
-# sign-off can be pointed at either. The hold margin covers the change in
-# the routed parasitics, since every net is routed again (eco.tcl).
+# sign-off can be pointed at either. The hold margin, set in eco.tcl, covers
+# the change in the routed parasitics, since every net is routed again.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/pcn_top/eco
-TOP_ECO_HOLD_MARGIN ?= 10
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/connect_supplies.tcl
-	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ORFS) FLOW_VARIANT=eco run \
-	    RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 # The final report takes the SDC of the fill step, as in the base variant.
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_FLOW)/final_rc.tcl
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TILE_GDS)
-	$(TOP_ORFS) FLOW_VARIANT=eco do-gds ADDITIONAL_GDS=$(TOP_TILE_GDS)
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TILE_GDS) $(TOP_FLOW)/merge_gds.py
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds ADDITIONAL_GDS= GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)'
+	set -o pipefail; $(TOP_PYTHON) $(TOP_FLOW)/merge_gds.py --top $(@D)/6_1_merged.gds --tile $(TOP_TILE_GDS) \
+	    --out $@ 2>&1 | tee $(TOP_WORK)/logs/asap7/pcn_top/eco/6_2_merge_tile.log || { rm -f $@; exit 1; }
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds

@@ -3,8 +3,8 @@ design = "designs/pcn_tile.json"
 
 [files]
 synth = "build/pcn_tile/results/asap7/pcn_tile/base/1_2_yosys.v"
-odb = "build/pcn_tile/results/asap7/pcn_tile/base/6_final.odb"
-gds = "build/pcn_tile/results/asap7/pcn_tile/base/6_final.gds"
+odb = "build/pcn_tile/results/asap7/pcn_tile/eco/6_final.odb"
+gds = "build/pcn_tile/results/asap7/pcn_tile/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -26,7 +26,7 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 [[macro]]
 name = "pcn_tile"
-gds = "build/pcn_tile/results/asap7/pcn_tile/base/6_final.gds"
+gds = "build/pcn_tile/results/asap7/pcn_tile/eco/6_final.gds"
 lef = "build/pcn_top/tile_views/pcn_tile.lef"
 lib = { slow = "build/pcn_top/tile_views/pcn_tile_slow.lib", typical = "build/pcn_top/tile_views/pcn_tile_typical.lib", fast = "build/pcn_top/tile_views/pcn_tile_fast.lib" }
 

@@ -43,10 +43,12 @@ if {[sta::worst_slack -max] < 0} {
 }
 
 # Repair sees the extraction of the base route, and every net is routed again
-# below, so the margin covers the difference between the two routes.
+# below, so the margin covers the difference between the two routes. A margin
+# of 10 ps here left 6.7 ps at sign-off in the release run of 1.0.
+set hold_margin 16
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
 set_dont_use $delay_cells
 report_eco_timing repaired
 

@@ -16,7 +16,7 @@ LEVEL_CHECKS = $(PYTHON) $(CHECKS_DIR)/level_checks.py
 # The spoiled copies are made from the tile's sign-off run and the newest top database.
 CHECKS_TILE_DB ?= $(firstword $(wildcard \
     $(CHECKS_ROOT)/build/signoff/pcn_tile/layout/final.odb \
-    $(CHECKS_ROOT)/build/pcn_tile/results/asap7/pcn_tile/base/6_final.odb))
+    $(CHECKS_ROOT)/build/pcn_tile/results/asap7/pcn_tile/eco/6_final.odb))
 CHECKS_TOP_DB ?= $(firstword $(wildcard \
     $(CHECKS_ROOT)/build/signoff/pcn_top/layout/final.odb \
     $(addprefix $(CHECKS_ROOT)/build/pcn_top/results/asap7/pcn_top/base/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
@@ -81,16 +81,19 @@ level-checks-mutants:
 # SIGN-OFF
 # Every step runs whatever the ones before it gave, and the target fails at the end if
 # any step failed. Each step's output is kept in build/checks/signoff/.
-SIGNOFF_BUILD := tile-gds top-eco
-SIGNOFF_STEPS := tile-signoff top-signoff flat-timing level-checks \
-    tile-scan-sim top-scan-sim clamp-sim reset-x-sim ir-report handoff
+# The hand-off comes first, so that its manifest names the commit before a
+# --record run of sign-off rewrites runs/signoff.csv.
+SIGNOFF_BUILD := tile-eco top-eco
+SIGNOFF_STEPS := handoff tile-signoff top-signoff flat-timing level-checks \
+    tile-scan-sim top-scan-sim top-scan-enable clamp-sim reset-x-sim ir-report
 
-# Every own check reads the final databases: the tile's and the top's ECO variant.
-SIGNOFF_TILE_DB := $(CHECKS_ROOT)/build/pcn_tile/results/asap7/pcn_tile/base/6_final.odb
+# Every own check reads the final databases, the ECO variant of each level.
+SIGNOFF_TILE_DB := $(CHECKS_ROOT)/build/pcn_tile/results/asap7/pcn_tile/eco/6_final.odb
 SIGNOFF_TOP_DB := $(CHECKS_ROOT)/build/pcn_top/results/asap7/pcn_top/eco/6_final.odb
 SIGNOFF_VARS := SCAN_TILE_DB=$(SIGNOFF_TILE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB) \
     CLAMP_DESIGN=$(SIGNOFF_TOP_DB) RESET_X_DESIGN=$(SIGNOFF_TOP_DB) RESET_X_TILE=$(SIGNOFF_TILE_DB) \
-    IR_FINAL_DB=$(SIGNOFF_TOP_DB) HANDOFF_TOP_VARIANT=eco
+    SCAN_ENABLE_DB=$(SIGNOFF_TOP_DB) SCAN_ENABLE_SPEF=$(basename $(SIGNOFF_TOP_DB)).spef \
+    IR_FINAL_DB=$(SIGNOFF_TOP_DB) HANDOFF_TILE_VARIANT=eco HANDOFF_TOP_VARIANT=eco
 
 signoff:
 	@mkdir -p $(CHECKS_BUILD)/signoff

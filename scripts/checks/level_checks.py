@@ -7,7 +7,7 @@ from pathlib import Path
 from kit import (BUILD, CORNERS, FAILED, HERE, MODES, NOT_RUN, PASSED, REPO, ROLES, CannotRun, corner_libraries,
                  number, read_facts, run_tool, say, tcl_list)
 
-TILE_RESULTS = REPO / "build" / "pcn_tile" / "results" / "asap7" / "pcn_tile" / "base"
+TILE_RESULTS = REPO / "build" / "pcn_tile" / "results" / "asap7" / "pcn_tile" / "eco"
 TOP_RESULTS = REPO / "build" / "pcn_top" / "results" / "asap7" / "pcn_top" / "base"
 RUNS = {"tile": REPO / "build" / "signoff" / "pcn_tile", "top": REPO / "build" / "signoff" / "pcn_top"}
 RESULTS = {"tile": TILE_RESULTS, "top": TOP_RESULTS}

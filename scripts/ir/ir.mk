@@ -21,7 +21,7 @@ IR_M9_RES := 0.01
 
 IR_TILE_RUN := $(IR_ROOT)/build/signoff/pcn_tile
 IR_TILE_LIB := $(IR_ROOT)/build/pcn_top/tile_views/pcn_tile_typical.lib
-IR_TILE_DB ?= $(IR_ROOT)/build/pcn_tile/results/asap7/pcn_tile/base/6_final.odb
+IR_TILE_DB ?= $(IR_ROOT)/build/pcn_tile/results/asap7/pcn_tile/eco/6_final.odb
 IR_TILE_SPEF ?= $(wildcard $(IR_TILE_RUN)/parasitics/TT.spef)
 
 # Both levels' drops add up on a rail. The tile's share is the rest of the limit.

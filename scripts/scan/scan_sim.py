@@ -16,6 +16,7 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 KIT_CELLS = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
 MACRO_MODEL = REPO / "sim" / "fakeregfile_64x64.sv"
 TILE_RESULTS = REPO / "build" / "pcn_tile" / "results" / "asap7" / "pcn_tile" / "base"
+TILE_ECO_RESULTS = REPO / "build" / "pcn_tile" / "results" / "asap7" / "pcn_tile" / "eco"
 TOP_RESULTS = REPO / "build" / "pcn_top" / "results" / "asap7" / "pcn_top" / "base"
 STAGES = ("6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb")
 THREADS = 2
@@ -567,7 +568,12 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # NETLISTS
-    tile_database = Path(args.tile_db) if args.tile_db else newest_database(TILE_RESULTS)
+    if args.tile_db:
+        tile_database = Path(args.tile_db)
+    elif (TILE_ECO_RESULTS / "6_final.odb").is_file():
+        tile_database = TILE_ECO_RESULTS / "6_final.odb"
+    else:
+        tile_database = newest_database(TILE_RESULTS)
     tile_path = write_netlist(copy_database(tile_database, work), work / "pcn_tile.v")
     netlists = [tile_path]
     if args.design == "top":
