@@ -198,3 +198,13 @@ and DRC are counted only after routing.
      - 0
      - 24,948 cells, 54.9%, 3.88% SLVT, IR 1.92% at peak
      - release_1_0.rst, ir_final.rst, clamp_sim.rst
+   * - ``tile_hold_eco``
+     - tile, hold repaired on the routed database with a 20 ps margin
+     - GDS, sign-off timing only
+     - +48.1
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 3,261 delay cells (1,702 before), 57% utilisation
+     - tile_hold_eco.rst
