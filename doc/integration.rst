@@ -352,6 +352,10 @@ change of ``scan_en``, at least ten ``trace_clk`` cycles must pass before the fi
 ``trace_clk`` or ``fabric_clk`` edge whose shift or capture result is used, because the
 paths from ``scan_en`` are timed as ten-cycle multicycle paths.
 
+The ``scan_en`` tree of the routed top is checked for slew at every load, with the
+routed parasitics at every corner, by ``make top-scan-enable``, which is a step of
+``make signoff``.
+
 .. list-table::
    :header-rows: 1
 

@@ -7,7 +7,7 @@ clone of the project with an empty build folder. The clone was made at commit
 routed. The commits between the two change the IR report, the hand-off UPF and its
 check, the documents and the run records, and no input of either flow, so the steps that
 read them (``ir-report`` and ``handoff``) ran at ``49ce8e7``. Release 1.0 is commit
-``49ce8e7``, tagged ``v1.0``. The run took 3 hours 24 minutes: 31 minutes for the tile
+``49ce8e7`` of main. The run took 3 hours 24 minutes: 31 minutes for the tile
 to GDS, 53 for the top to its routed database, 30 for the ECO stage, 12 for the tile's
 sign-off, 27 for the top's, and 51 for the own checks and the hand-off views.
 
