@@ -290,7 +290,7 @@ period of the clock that samples them, with no hold check, and ``fabric_rst_n`` 
 the trace domain within its AHB budget plus one ``trace_clk`` period. The clock crossings
 inside the block are bounded in the same way, by one period of the capturing clock, and
 the mode files name their endpoints. A flat timing run of the chip must therefore read
-the mode files and not only the port budgets.
+the mode SDC and not only the port budgets.
 
 The tile's budgets follow from the top's and are met by the routed tile. They matter only
 to a flow that times the tile on its own.
@@ -325,6 +325,30 @@ derated, which the driving cell model leaves out. The strip drives each probe pi
 ``HB4xp67_ASAP7_75t_L``, which takes about 27 ps there. The difference is hold margin for
 what the tile's Liberty view leaves out at the top, the derates of the tile's own clock and
 data paths and the slew at its clock pin. Flat timing found 17 ps of it at FF.
+
+The hand-off carries the mode SDC of each level as plain SDC, ``sdc/LEVEL_func.sdc`` and
+``sdc/LEVEL_shift.sdc``, and no flow SDC. ``scripts/handoff/write_sdc.tcl`` generates each
+one from the level's routed database and hand-off SPEF. It reads the mode file with the
+clock tree built and SS and FF loaded together, as the flow does, and writes what the
+timer holds with OpenSTA's ``write_sdc``. The first line names the script, the database
+and the mode file. The files use SDC 2.1 commands only, in ps and fF, with no Tcl
+variable, loop, proc or ``source``. They hold the clocks with their uncertainties and
+propagated latency, the derates, the case analysis, the driving cell and load of each
+port, and each exception with its endpoints named. Each port delay is a number against a
+``-reference_pin``, the clock pin of the register nearest the mean clock arrival at SS
+and FF.
+
+The read-back check reads them with no proc defined and nothing sourced, and misses any
+command outside SDC 2.1. It times each level in each mode at SS and FF from the hand-off
+SDC and from the mode file, on the hand-off netlist and SPEF, with both corners in one
+session. On the databases of a full build of commit 6b7c3e5 the two gave the same worst
+setup and hold at both corners (the check allows 0.5 ps) and the same unconstrained
+endpoints (``check_setup``): none in ``func``, 3,842 of the tile and 1,536 of the top in
+``shift``. Timed one corner to a session, as sign-off reads them, the mode file takes the
+register nearest that corner's mean instead, and the plain SDC then differed by at most
+2.1 ps of worst slack, the tile's setup at SS in ``func``.
+``make handoff-check-sdc-spoiled`` shows the check failing on a copy with one exception
+dropped and one ``source`` added.
 
 Scan mode
 ---------
@@ -562,8 +586,8 @@ of each level (``base`` by default).
    * - Files
      - Contents
    * - ``gds/pcn_tile.gds``, ``gds/pcn_top.gds``
-     - Layout of each level. The top's has the tile merged in and the SRAM macro as an
-       empty cell.
+     - Layout of each level. The top's has the tile merged in, each cell defined once,
+       and the SRAM macro as an empty cell.
    * - ``lef/pcn_tile.lef``
      - Tile abstract with its signal pins, its M6 supply pins and the M6 bands open
    * - ``lef/pcn_top.lef``
@@ -578,8 +602,9 @@ of each level (``base`` by default).
        (0.77 V, 0 C)
    * - ``spef/LEVEL_nominal.spef``
      - Parasitics of each level, extracted from the routed layout
-   * - ``sdc/LEVEL_flow.sdc``, ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
-     - Constraints of each level. The mode files source the flow file beside them.
+   * - ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
+     - Constraints of each level in each mode as plain SDC, generated from the level's
+       database (section Timing budgets)
    * - ``upf/pcn_top.upf``
      - Power intent of ``pcn_top``
    * - ``MANIFEST.tsv``
@@ -587,14 +612,16 @@ of each level (``base`` by default).
        hash, and the size, SHA-256, level, view, corner or mode, variant and source of
        every file
 
-The GDS and SDC files are copies, and the UPF is the source UPF with the strip buffers
-added to ``PD_PRB``. Every other view is written from a copy of its
+The tile's GDS is a copy of its flow's. The top's GDS is the flow's merge of the top
+with the kit's cells, into which the tile's GDS is read once, so that every cell is
+defined once. The UPF is the source UPF with the strip buffers added to ``PD_PRB``.
+Every other view is written from a copy of its
 level's database, in an openroad session of its own with two threads. The Liberty models
 are written one corner to a session, because with several corners loaded the fast model
 takes the slow corner's clock-to-output. Each reads its level's SPEF and flow SDC, with
 propagated clocks and without driving cells, which would be counted into every arc. The
 top's model of a corner links the tile's model of the same corner and the SRAM's typical
-model. The kit's extraction rules hold a single model, and one SPEF of each level serves
+model. The flow SDC is read from the repository and is not part of the hand-off. The kit's extraction rules hold a single model, and one SPEF of each level serves
 all three corners.
 
 The SRAM macro's LEF and Liberty stay in the kit. The manifest lists them with their
@@ -603,10 +630,11 @@ content does, so a dirty tree or a new commit shows there even when no view has 
 
 The read-back check (``make handoff-check``, part of ``make handoff``) reads every view
 again in sessions of its own. It compares each file with the manifest and each GDS with
-its LEF outline, and the tile inside the top's GDS with the tile's own GDS. It reads
+its LEF outline, the tile inside the top's GDS with the tile's own GDS, and every kit cell
+in both GDS files with the kit's GDS, so that a doubled or changed cell is a miss. It reads
 every Liberty file, links the top netlist to both LEFs and the netlists with supplies to
-the kit's typical models, and times each level at all three corners in ``func`` and at SS
-in ``shift`` from the hand-off's own netlist, SPEF and SDC, with every loaded net
+the kit's typical models, and times each level in both modes at SS and FF from the
+hand-off's own netlist, SPEF and SDC and from the mode files, with every loaded net
 annotated. It then compares the ports of netlist, LEF and Liberty and the names in the
 UPF with the netlist and the LEF, and it misses any strip buffer of the netlist that is
 not in ``PD_PRB``. A miss exits with 1 and a check that could not run with
@@ -614,6 +642,9 @@ not in ``PD_PRB``. A miss exits with 1 and a check that could not run with
 the tile's views. ``make handoff-check-spoiled`` shows that the check fails on a copy
 with the tile's slow Liberty cut in half, the tile's SPEF cut after 1,000 nets, the
 top's SPEF removed and the source UPF in place of the hand-off's.
+``make handoff-check-sdc-spoiled`` and ``make handoff-check-gds-spoiled`` show it failing
+on a mode SDC with one exception dropped and one ``source`` added, and on the top's GDS as
+release 1.0 merged it.
 
 Known limits
 ------------
@@ -633,13 +664,13 @@ the chip.
   sets. The flow builds the domains, regions and supply connections with its own
   scripts, and the read-back check compares names only. Power-aware checks of the chip
   must read the UPF with their own tools.
+- OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so
+  in ``shift`` it leaves the registers behind the gates untimed (3,842 endpoints of the
+  tile and 1,536 of the top, from either SDC). Sign-off times them. A chip flow that
+  times ``shift`` with OpenSTA must allow for them.
 - The source UPF lists only ``u_tile_0`` to ``u_tile_7`` in ``PD_PRB``, because the strip
   buffers are made by the flow. A tool that reads it with the RTL places nothing of the
   strips. Use the hand-off UPF with the netlists.
-- The top's GDS repeats the standard-cell shapes of the tile. The merge lays the tile's
-  copy of each kit cell over the kit's own, and those cells carry every shape twice with
-  identical geometry. The merged layout is unchanged, but a tool that counts shapes
-  counts them twice.
 - The top is signed off with the tile's Liberty views, which leave out the derates of
   the tile's own paths and the slew at its clock pin. Flat timing of both netlists is
   therefore part of ``make signoff``. In the release run it reads +23.0 ps of setup at SS

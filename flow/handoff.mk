@@ -97,28 +97,46 @@ $(HANDOFF_OUT)/verilog/%_pg.v: $(HANDOFF_WORK)/%/6_final.odb $(HANDOFF_SCRIPTS)/
 	    HANDOFF_DB=$< HANDOFF_SUPPLIES=1 HANDOFF_OUT=$@)
 
 # TIMING VIEWS
-# One corner a session, from the flow SDC and the handoff's own SPEF. The
-# top's view links the tile's view of the same corner.
+# One corner a session, from the flow SDC of constraints/ and the handoff's own
+# SPEF. The top's view links the tile's view of the same corner.
 $(HANDOFF_OUT)/lib/pcn_tile_%.lib: $(HANDOFF_WORK)/pcn_tile/6_final.odb \
         $(HANDOFF_OUT)/spef/pcn_tile_$(HANDOFF_RC_CORNER).spef \
-        $(HANDOFF_OUT)/sdc/pcn_tile_flow.sdc $(HANDOFF_SCRIPTS)/write_liberty.tcl
+        $(HANDOFF_ROOT)/constraints/pcn_tile_flow.sdc $(HANDOFF_SCRIPTS)/write_liberty.tcl
 	$(call handoff_run,pcn_tile,liberty_$*,$(HANDOFF_SCRIPTS)/write_liberty.tcl, \
 	    HANDOFF_DB=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) \
 	    HANDOFF_CORNER=$* HANDOFF_CELL=pcn_tile HANDOFF_LIBS= HANDOFF_OUT=$@)
 
 $(HANDOFF_OUT)/lib/pcn_top_%.lib: $(HANDOFF_WORK)/pcn_top/6_final.odb \
         $(HANDOFF_OUT)/spef/pcn_top_$(HANDOFF_RC_CORNER).spef \
-        $(HANDOFF_OUT)/sdc/pcn_top_flow.sdc $(HANDOFF_OUT)/lib/pcn_tile_%.lib $(HANDOFF_SCRIPTS)/write_liberty.tcl
+        $(HANDOFF_ROOT)/constraints/pcn_top_flow.sdc $(HANDOFF_OUT)/lib/pcn_tile_%.lib $(HANDOFF_SCRIPTS)/write_liberty.tcl
 	$(call handoff_run,pcn_top,liberty_$*,$(HANDOFF_SCRIPTS)/write_liberty.tcl, \
 	    HANDOFF_DB=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) \
 	    HANDOFF_CORNER=$* HANDOFF_CELL=pcn_top HANDOFF_LIBS="$(word 4,$^) $(HANDOFF_SRAM_LIB)" HANDOFF_OUT=$@)
 
-# CONSTRAINTS AND POWER INTENT
-# The mode files source the flow SDC beside them, so it is copied too.
-$(HANDOFF_OUT)/sdc/%.sdc: $(HANDOFF_ROOT)/constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# CONSTRAINTS
+# Plain SDC of each level in each mode, which write_sdc.tcl writes from the
+# level's database and SPEF with the mode file of constraints/, read with the
+# tree built. The mode files source the flow SDC and the sign-off helper,
+# which the handoff leaves out.
+HANDOFF_SIGNOFF_SDC ?= /opt/signoff/sdc.tcl
 
+$(HANDOFF_OUT)/sdc/pcn_tile_%.sdc: $(HANDOFF_WORK)/pcn_tile/6_final.odb \
+        $(HANDOFF_OUT)/spef/pcn_tile_$(HANDOFF_RC_CORNER).spef $(HANDOFF_ROOT)/constraints/pcn_tile_%.sdc \
+        $(HANDOFF_ROOT)/constraints/pcn_tile_flow.sdc $(HANDOFF_SIGNOFF_SDC) $(HANDOFF_SCRIPTS)/write_sdc.tcl
+	$(call handoff_run,pcn_tile,sdc_$*,$(HANDOFF_SCRIPTS)/write_sdc.tcl, \
+	    HANDOFF_DB=$< HANDOFF_SOURCE_DB=$(HANDOFF_TILE_DB) HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) \
+	    HANDOFF_LIBS_SLOW= HANDOFF_LIBS_FAST= HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_OUT=$@)
+
+$(HANDOFF_OUT)/sdc/pcn_top_%.sdc: $(HANDOFF_WORK)/pcn_top/6_final.odb \
+        $(HANDOFF_OUT)/spef/pcn_top_$(HANDOFF_RC_CORNER).spef $(HANDOFF_ROOT)/constraints/pcn_top_%.sdc \
+        $(HANDOFF_ROOT)/constraints/pcn_top_flow.sdc $(HANDOFF_SIGNOFF_SDC) $(HANDOFF_SCRIPTS)/write_sdc.tcl \
+        $(HANDOFF_OUT)/lib/pcn_tile_slow.lib $(HANDOFF_OUT)/lib/pcn_tile_fast.lib
+	$(call handoff_run,pcn_top,sdc_$*,$(HANDOFF_SCRIPTS)/write_sdc.tcl, \
+	    HANDOFF_DB=$< HANDOFF_SOURCE_DB=$(HANDOFF_TOP_DB) HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) \
+	    HANDOFF_LIBS_SLOW="$(word 7,$^) $(HANDOFF_SRAM_LIB)" HANDOFF_LIBS_FAST="$(word 8,$^) $(HANDOFF_SRAM_LIB)" \
+	    HANDOFF_ROOT=$(HANDOFF_ROOT) HANDOFF_OUT=$@)
+
+# POWER INTENT
 # The RTL UPF names the tiles only. The handoff's also names every strip
 # buffer of the routed netlist, which the flow places on VDD_PRB, so that a
 # tool reading it keeps them out of PD_TOP.
@@ -133,7 +151,7 @@ HANDOFF_FILES := \
         gds/$(level).gds lef/$(level).lef verilog/$(level).v verilog/$(level)_pg.v \
         $(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib) \
         spef/$(level)_$(HANDOFF_RC_CORNER).spef \
-        $(foreach mode,flow $(HANDOFF_MODES),sdc/$(level)_$(mode).sdc)) \
+        $(foreach mode,$(HANDOFF_MODES),sdc/$(level)_$(mode).sdc)) \
     upf/pcn_top.upf
 
 # Made on every run, since the commit and the tree's state may change without
@@ -157,9 +175,11 @@ $(HANDOFF_WORK)/tile_views.ok: $(addprefix $(HANDOFF_OUT)/,lef/pcn_tile.lef lib/
 # Exit 1 is a miss, exit 2 a check that could not run.
 HANDOFF_CHECK = $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/check_handoff.py --flow-home $(FLOW_HOME) \
     --config $(HANDOFF_ROOT)/flow/pcn_top/config.mk --threads $(HANDOFF_THREADS) \
+    --constraints $(HANDOFF_ROOT)/constraints \
     --rc-corner $(HANDOFF_RC_CORNER) --sram $(HANDOFF_SRAM_LIB) $(HANDOFF_SRAM_LEF)
 
-$(HANDOFF_WORK)/check.ok: $(HANDOFF_OUT)/MANIFEST.tsv $(wildcard $(HANDOFF_SCRIPTS)/check_*)
+$(HANDOFF_WORK)/check.ok: $(HANDOFF_OUT)/MANIFEST.tsv $(wildcard $(HANDOFF_SCRIPTS)/check_*) \
+        $(wildcard $(HANDOFF_ROOT)/constraints/*.sdc)
 	$(HANDOFF_CHECK) --handoff $(HANDOFF_OUT) --work $(HANDOFF_WORK)/check
 	touch $@
 
@@ -189,15 +209,47 @@ handoff-check-spoiled:
 	    > $(HANDOFF_WORK)/check_spoiled.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check_spoiled.log; \
 	    if [ $$status -ne 1 ]; then echo "FAIL the spoiled handoff gave exit $$status, expected 1"; exit 1; fi
 	@for text in 'lib/pcn_tile_slow.lib can.t be read' '$(HANDOFF_TOP_SPEF) is missing' \
-	        'pcn_top slow func: could not run' 'pcn_tile typical func: $(HANDOFF_TILE_SPEF) annotates 1000 of' \
+	        'pcn_top func, sdc/pcn_top_func.sdc: could not run' 'pcn_tile func: $(HANDOFF_TILE_SPEF) annotates 1000 of' \
 	        '8192 of 8192 strip buffers of verilog/pcn_top.v are no elements of PD_PRB'; do \
 	    grep -q "MISS .*$$text" $(HANDOFF_WORK)/check_spoiled.log || { echo "FAIL no miss for: $$text"; exit 1; }; \
 	done
 	@echo "PASS spoiled handoff: the cut Liberty, the cut SPEF, the missing SPEF and the RTL UPF were caught"
 
+# The SDC part of the check must fail on a copy of the handoff whose top shift
+# SDC has lost one exception and whose tile func SDC sources the sign-off
+# helper, and name both. The exception dropped is the first command that
+# matches HANDOFF_SDC_DROPPED, with its continued lines: the hold false path
+# from fabric_clk to the trace_clk registers named as crossing endpoints,
+# without which the top's worst hold in shift falls below -100 ps. The top's
+# SPEF stays, so that the top is timed.
+HANDOFF_SDC_SPOILED := $(HANDOFF_WORK)/sdc_spoiled
+HANDOFF_SDC_DROPPED := ^set_false_path -hold[^\n]*\n *-from \[get_clocks \{fabric_clk\}\]
+
+handoff-check-sdc-spoiled:
+	$(MAKE) -j1 --no-print-directory handoff-views
+	rm -rf $(HANDOFF_SDC_SPOILED)
+	cp -al $(HANDOFF_OUT) $(HANDOFF_SDC_SPOILED)
+	DROPPED='$(HANDOFF_SDC_DROPPED)' awk '{command = command $$0 "\n"} /\\$$/ {next} \
+	    {if (!dropped && command ~ ENVIRON["DROPPED"]) {dropped = 1; printf "%s", command > "/dev/stderr"} \
+	     else printf "%s", command; command = ""} END {exit !dropped}' \
+	    $(HANDOFF_OUT)/sdc/pcn_top_shift.sdc > $(HANDOFF_SDC_SPOILED)/sdc/pcn_top_shift.sdc.cut \
+	    || { echo "FAIL sdc/pcn_top_shift.sdc has no command that matches $(HANDOFF_SDC_DROPPED)"; exit 1; }
+	mv $(HANDOFF_SDC_SPOILED)/sdc/pcn_top_shift.sdc.cut $(HANDOFF_SDC_SPOILED)/sdc/pcn_top_shift.sdc
+	{ cat $(HANDOFF_OUT)/sdc/pcn_tile_func.sdc; echo "source $(HANDOFF_SIGNOFF_SDC)"; } \
+	    > $(HANDOFF_SDC_SPOILED)/sdc/pcn_tile_func.sdc.source
+	mv $(HANDOFF_SDC_SPOILED)/sdc/pcn_tile_func.sdc.source $(HANDOFF_SDC_SPOILED)/sdc/pcn_tile_func.sdc
+	$(HANDOFF_CHECK) --only-sdc --handoff $(HANDOFF_SDC_SPOILED) --work $(HANDOFF_WORK)/check_sdc_spoiled \
+	    > $(HANDOFF_WORK)/check_sdc_spoiled.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/check_sdc_spoiled.log; \
+	    if [ $$status -ne 1 ]; then echo "FAIL the spoiled SDC gave exit $$status, expected 1"; exit 1; fi
+	@for text in 'sdc/pcn_tile_func.sdc line [0-9]+ is no plain SDC: source sources a file' \
+	        'pcn_top (slow|fast) shift: worst (setup|hold) .* ps from sdc/pcn_top_shift.sdc|pcn_top shift: [0-9]+ unconstrained endpoints from sdc/pcn_top_shift.sdc'; do \
+	    grep -Eq "^MISS ($$text)" $(HANDOFF_WORK)/check_sdc_spoiled.log || { echo "FAIL no miss for: $$text"; exit 1; }; \
+	done
+	@echo "PASS spoiled SDC: the dropped exception and the source line were caught"
+
 # TARGETS
 # Each session is pinned to HANDOFF_THREADS, so the views are built one at a time.
-.PHONY: handoff handoff-views handoff-check handoff-check-spoiled
+.PHONY: handoff handoff-views handoff-check handoff-check-spoiled handoff-check-sdc-spoiled
 handoff:
 	$(MAKE) -j1 --no-print-directory $(HANDOFF_WORK)/tile_views.ok $(HANDOFF_WORK)/check.ok
 
@@ -206,3 +258,34 @@ handoff-views:
 
 handoff-check:
 	$(MAKE) -j1 --no-print-directory $(HANDOFF_WORK)/check.ok
+
+# SPOILED LAYOUT
+# The layout check must also fail on the top's GDS as release 1.0 merged it,
+# with the tile given to ORFS as ADDITIONAL_GDS, which doubles the shapes of
+# every kit cell that the tile shares with the top. That merge is run again in
+# a scratch WORK_HOME on copies of the routed top's DEF, the tile's LEF view
+# and the tile's GDS, and only the layout part of the check is run on it.
+HANDOFF_GDS_SPOILED := $(HANDOFF_WORK)/gds_spoiled
+HANDOFF_GDS_SPOILED_RESULTS := $(HANDOFF_GDS_SPOILED)/results/asap7/pcn_top/base
+HANDOFF_TOP_VIEWS ?= $(HANDOFF_ROOT)/build/pcn_top/tile_views
+
+.PHONY: handoff-check-gds-spoiled
+handoff-check-gds-spoiled:
+	rm -rf $(HANDOFF_GDS_SPOILED)
+	mkdir -p $(HANDOFF_GDS_SPOILED_RESULTS) $(HANDOFF_GDS_SPOILED)/logs/asap7/pcn_top/base \
+	    $(HANDOFF_GDS_SPOILED)/tile_views $(HANDOFF_GDS_SPOILED)/handoff/gds
+	cp $(HANDOFF_TOP_RESULTS)/6_final.def $(HANDOFF_GDS_SPOILED_RESULTS)/
+	cp $(HANDOFF_TOP_VIEWS)/pcn_tile.lef $(HANDOFF_GDS_SPOILED)/tile_views/
+	cp $(HANDOFF_TILE_GDS) $(HANDOFF_GDS_SPOILED)/handoff/gds/pcn_tile.gds
+	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(HANDOFF_ROOT)/flow/pcn_top/config.mk \
+	    WORK_HOME=$(HANDOFF_GDS_SPOILED) NUM_CORES=$(HANDOFF_THREADS) \
+	    do-gds ADDITIONAL_GDS=$(HANDOFF_GDS_SPOILED)/handoff/gds/pcn_tile.gds
+	mv $(HANDOFF_GDS_SPOILED_RESULTS)/6_final.gds $(HANDOFF_GDS_SPOILED)/handoff/gds/pcn_top.gds
+	$(HANDOFF_CHECK) --handoff $(HANDOFF_GDS_SPOILED)/handoff --work $(HANDOFF_GDS_SPOILED)/check --only-layout \
+	    > $(HANDOFF_GDS_SPOILED)/check.log 2>&1; status=$$?; cat $(HANDOFF_GDS_SPOILED)/check.log; \
+	    if [ $$status -ne 1 ]; then echo "FAIL the old merge gave exit $$status, expected 1"; exit 1; fi
+	@grep -q "^MISS gds/pcn_top.gds: [0-9]* of [0-9]* kit cells carry more shapes than the kit's GDS" \
+	    $(HANDOFF_GDS_SPOILED)/check.log || { echo "FAIL no miss for the doubled kit cells"; exit 1; }
+	@grep -q "^ok gds/pcn_tile.gds: its [0-9]* kit cells match the kit's GDS" $(HANDOFF_GDS_SPOILED)/check.log \
+	    || { echo "FAIL the tile's own GDS did not pass the kit comparison"; exit 1; }
+	@echo "PASS old merge: the doubled kit cells of the top's GDS were caught"

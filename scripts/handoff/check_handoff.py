@@ -1,4 +1,5 @@
 import argparse
+import bisect
 import hashlib
 import os
 import re
@@ -18,6 +19,11 @@ CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
 KIT_LIBRARIES = {"slow": "WC_NLDM_LIB_FILES", "typical": "TC_NLDM_LIB_FILES", "fast": "BC_NLDM_LIB_FILES"}
 SESSION_SECONDS = 1800
+# The hand-off SDC and the mode file of constraints/ are timed at SS and FF,
+# and must agree within this on worst setup and worst hold.
+SDC_CORNERS = ("slow", "fast")
+SDC_TOLERANCE_PS = 0.5
+SDC_GENERATOR = "scripts/handoff/write_sdc.tcl"
 GDS_TOLERANCE_UM = 0.05
 
 
@@ -66,7 +72,7 @@ def expected_files(rc_corner):
         files += [f"gds/{level}.gds", f"lef/{level}.lef", f"verilog/{level}.v", f"verilog/{level}_pg.v"]
         files += [f"lib/{level}_{corner}.lib" for corner in CORNERS]
         files.append(f"spef/{level}_{rc_corner}.spef")
-        files += [f"sdc/{level}_{mode}.sdc" for mode in ("flow",) + MODES]
+        files += [f"sdc/{level}_{mode}.sdc" for mode in MODES]
     return files + ["upf/pcn_top.upf"]
 
 
@@ -78,7 +84,173 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# PLAIN SDC
+# The commands of SDC 2.1 that set constraints, and current_design and set_units,
+# which OpenSTA's write_sdc writes too (both are SDC commands).
+SDC_COMMANDS = {
+    "current_design", "current_instance", "set_hierarchy_separator", "set_units",
+    "create_clock", "create_generated_clock", "group_path", "set_clock_gating_check", "set_clock_groups",
+    "set_clock_latency", "set_clock_transition", "set_clock_uncertainty", "set_data_check", "set_disable_timing",
+    "set_false_path", "set_ideal_latency", "set_ideal_network", "set_ideal_transition", "set_input_delay",
+    "set_max_delay", "set_max_time_borrow", "set_min_delay", "set_multicycle_path", "set_output_delay",
+    "set_propagated_clock", "set_sense",
+    "set_case_analysis", "set_drive", "set_driving_cell", "set_fanout_load", "set_input_transition", "set_load",
+    "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_area", "set_max_capacitance", "set_max_fanout",
+    "set_max_transition", "set_min_capacitance", "set_operating_conditions", "set_port_fanout_number",
+    "set_resistance", "set_timing_derate", "set_voltage", "set_wire_load_min_block_size", "set_wire_load_mode",
+    "set_wire_load_model", "set_wire_load_selection_group",
+    "create_voltage_area", "set_level_shifter_strategy", "set_level_shifter_threshold", "set_max_dynamic_power",
+    "set_max_leakage_power",
+}
+# The object queries of SDC 2.1 and its list command, which may stand only inside brackets.
+SDC_QUERIES = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "get_cells", "get_clocks",
+    "get_lib_cells", "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports", "list",
+}
+NOT_PLAIN = {
+    "source": "sources a file", "proc": "defines a proc", "for": "is a loop", "foreach": "is a loop",
+    "while": "is a loop", "if": "is control flow", "switch": "is control flow", "catch": "is control flow",
+    "try": "is control flow", "eval": "is control flow", "uplevel": "is control flow", "return": "is control flow",
+    "break": "is control flow", "continue": "is control flow", "error": "is control flow",
+    "set": "sets a variable", "unset": "sets a variable", "incr": "sets a variable", "append": "sets a variable",
+    "lappend": "sets a variable", "global": "uses a variable", "upvar": "uses a variable",
+    "variable": "uses a variable", "namespace": "uses a namespace", "expr": "computes in Tcl",
+}
+SDC_SPACE = " \t\r"
+SDC_BARE = re.compile(r'[^\s;\[\]$\\"{}]+')
+
+
+def plain_sdc_faults(text):
+    """Each place where an SDC is more than plain SDC, as (line, text) pairs."""
+    faults = []
+    breaks = [index for index, char in enumerate(text) if char == "\n"]
+
+    def line(position):
+        return bisect.bisect_right(breaks, position - 1) + 1
+
+    def fault(position, message):
+        faults.append((line(position), message))
+
+    def skip_space(position, newlines):
+        while position < len(text):
+            char = text[position]
+            if char in SDC_SPACE or (newlines and char in "\n;"):
+                position += 1
+            elif text.startswith("\\\n", position):
+                position += 2
+            else:
+                break
+        return position
+
+    def braces(position):
+        """The end of the braced word that starts at position."""
+        depth = 0
+        while position < len(text):
+            char = text[position]
+            if char == "\\":
+                position += 2
+                continue
+            if char == "{":
+                depth += 1
+            elif char == "}":
+                depth -= 1
+                if depth == 0:
+                    return position + 1
+            position += 1
+        raise ValueError("unbalanced braces")
+
+    def substitution(position, closing):
+        """Checks a substitution at position and returns the position after it."""
+        char = text[position]
+        if char == "$":
+            fault(position, "uses a Tcl variable")
+            return position + 1
+        if char == "[":
+            return commands(position + 1, "]")
+        return position + 2  # a backslash and the character it quotes
+
+    def word(position, closing):
+        """The end of the word that starts at position; brackets and dollars are checked on the way."""
+        if text[position] == "{":
+            return braces(position)
+        if text[position] == '"':
+            position += 1
+            while position < len(text) and text[position] != '"':
+                if text[position] in "$[\\":
+                    position = substitution(position, closing)
+                else:
+                    position += 1
+            if position >= len(text):
+                raise ValueError("unbalanced quotes")
+            return position + 1
+        while position < len(text):
+            char = text[position]
+            if char in SDC_SPACE or char in "\n;" or char == closing or text.startswith("\\\n", position):
+                break
+            if char in "$[\\":
+                position = substitution(position, closing)
+            elif char == "]":
+                raise ValueError("unbalanced brackets")
+            else:
+                match = SDC_BARE.match(text, position)
+                position = match.end() if match else position + 1
+        return position
+
+    def commands(position, closing):
+        """Checks the commands from position up to closing (']' in brackets) and returns the position after."""
+        nested = closing == "]"
+        while True:
+            position = skip_space(position, True)
+            if position >= len(text):
+                if nested:
+                    raise ValueError("unbalanced brackets")
+                return position
+            if nested and text[position] == "]":
+                return position + 1
+            if text[position] == "#":
+                while position < len(text) and text[position] != "\n":
+                    position += 2 if text.startswith("\\\n", position) else 1
+                continue
+            start = position
+            end = word(position, closing)
+            name = text[start:end]
+            if name in NOT_PLAIN:
+                fault(start, f"{name} {NOT_PLAIN[name]}")
+            elif nested and name not in SDC_QUERIES:
+                fault(start, f"{name[:40]} is no object query of SDC 2.1")
+            elif not nested and name not in SDC_COMMANDS:
+                fault(start, f"{name[:40]} is no command of SDC 2.1")
+            position = end
+            while True:
+                position = skip_space(position, False)
+                if position >= len(text) or text[position] in "\n;":
+                    break
+                if nested and text[position] == "]":
+                    break
+                position = word(position, closing)
+
+    try:
+        commands(0, None)
+    except ValueError as error:
+        faults.append((len(breaks) + 1, str(error)))
+    except RecursionError:
+        faults.append((len(breaks) + 1, "brackets nested too deep"))
+    return faults
+
+
 # SESSIONS
+# The only lines that a timing session may print: OpenDB's account of each LEF, and OpenSTA's
+# warning that the kit's FF RVT library (dated 250407 inside) splits the XOR, XNOR and half-adder
+# arcs otherwise than its SS library, which it gives once for each cell and arc when SS and FF
+# share a session, as in the flow.
+SESSION_LINES = [re.compile(pattern) for pattern in (
+    r"\[INFO ODB-0227\] LEF file: \S+, created \d+ (layers, \d+ vias|library cells)",
+    r"\[INFO ODB-0394\] Duplicate site \S+ in \S+ already seen in \S+",
+    r"\[WARNING STA-1111\] cell asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407/((?:XOR2|XNOR2|HA)\w+) \w+ -> \w+ "
+    r"timing group combinational not found in cell asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120/\1\.",
+)]
+
+
 def session(name, command, environment, work):
     """Runs one tool session and returns its facts, or raises CannotRun."""
     log = work / f"{name}.log"
@@ -153,52 +325,115 @@ def check_manifest(results, handoff, expected):
 
 
 # LAYOUT
+STANDARD_CELL = re.compile(r".+_ASAP7_75t_[A-Z]+$")
+
+
 def layer_indexes(layout):
     return {(layout.get_info(index).layer, layout.get_info(index).datatype): index
             for index in layout.layer_indexes()}
 
 
+def cell_differences(kdb, reference, cell):
+    """How a cell departs from the reference of the same name, as (kind, text) pairs."""
+    reference_layers, cell_layers = layer_indexes(reference.layout()), layer_indexes(cell.layout())
+    found = []
+    for key in sorted(set(reference_layers) | set(cell_layers)):
+        shapes = [each.shapes(layers[key]) if key in layers else None
+                  for each, layers in ((reference, reference_layers), (cell, cell_layers))]
+        counts = [0 if each is None else each.size() for each in shapes]
+        layer = f"{key[0]}/{key[1]}"
+        if counts[0] == counts[1] == 0:
+            continue
+        if not counts[0]:
+            found.append(("changed", f"{layer} added"))
+            continue
+        if not counts[1]:
+            found.append(("changed", f"{layer} missing"))
+            continue
+        regions = [kdb.Region(each) for each in shapes]
+        texts = [sorted(str(text.text) for text in each.each(kdb.Shapes.STexts)) for each in shapes]
+        if not (regions[0] ^ regions[1]).is_empty() or set(texts[0]) != set(texts[1]):
+            found.append(("changed", f"{layer} differs"))
+        elif counts[1] > counts[0]:
+            found.append(("doubled", f"{layer} {counts[1]} shapes for {counts[0]}"))
+        elif counts[1] < counts[0]:
+            found.append(("changed", f"{layer} {counts[1]} shapes for {counts[0]}"))
+
+    def instances(each):
+        return sorted((each.layout().cell(child.cell_index).name, str(child.trans), child.size())
+                      for child in each.each_inst())
+
+    if instances(reference) != instances(cell):
+        found.append(("changed", "instances differ"))
+    return found
+
+
+def read_kit(kdb, paths):
+    kit = kdb.Layout()
+    for path in paths:
+        try:
+            kit.read(str(path))
+        except Exception as error:
+            raise CannotRun(f"the kit GDS {path} can't be read: {error}")
+    if not kit.top_cells():
+        raise CannotRun(f"no cells in the kit GDS {' '.join(str(path) for path in paths)}")
+    return kit
+
+
+def compare_kit(kdb, results, level, layout, kit):
+    """Misses every kit cell of a GDS whose shapes are not exactly the kit's."""
+    doubled, changed, unknown, checked = [], [], [], 0
+    for cell in layout.each_cell():
+        original = kit.cell(cell.name)
+        if original is None:
+            if STANDARD_CELL.match(cell.name):
+                unknown.append(cell.name)
+            continue
+        checked += 1
+        found = cell_differences(kdb, original, cell)
+        if any(kind == "changed" for kind, _ in found):
+            changed.append(f"{cell.name} ({', '.join(text for _, text in found[:3])})")
+        elif found:
+            doubled.append(f"{cell.name} ({', '.join(text for _, text in found[:2])})")
+    name = f"gds/{level}.gds"
+    if doubled:
+        results.miss(f"{name}: {len(doubled)} of {checked} kit cells carry more shapes than the kit's GDS "
+                     f"with the same geometry: {' '.join(doubled[:3])}")
+    if changed:
+        results.miss(f"{name}: {len(changed)} of {checked} kit cells differ from the kit's GDS: "
+                     f"{' '.join(changed[:3])}")
+    if unknown:
+        results.miss(f"{name}: {len(unknown)} standard cells are in no kit GDS: {' '.join(sorted(unknown)[:5])}")
+    if not checked:
+        results.miss(f"{name} holds no cell of the kit's GDS")
+    elif not (doubled or changed or unknown):
+        results.ok(f"{name}: its {checked} kit cells match the kit's GDS shape for shape")
+    results.row(f"gds kit cells {level}", f"{checked - len(doubled) - len(changed)} of {checked} match",
+                f"{len(doubled)} doubled, {len(changed)} changed")
+
+
 def compare_tile(kdb, tile, top):
-    """Cells that differ between the tile's GDS and its copy in the top's, and those the top repeats."""
-    # The top's GDS merge lays each standard cell of the tile's GDS over the kit's own, which repeats
-    # every shape. Shared cells are therefore compared by their merged geometry.
+    """Cells that differ between the tile's GDS and its copy in the top's, shape for shape."""
     own, merged = tile.top_cells()[0], top.cell("pcn_tile")
-    tile_layers, top_layers = layer_indexes(tile), layer_indexes(top)
-    differences, repeated = [], 0
-
-    def instances(layout, cell):
-        return sorted((layout.cell(child.cell_index).name, str(child.trans)) for child in cell.each_inst())
-
-    def counts(cell, layers):
-        return {key: cell.shapes(index).size() for key, index in layers.items() if cell.shapes(index).size()}
-
-    if counts(own, tile_layers) != counts(merged, top_layers) or instances(tile, own) != instances(top, merged):
-        differences.append("pcn_tile")
+    differences = ["pcn_tile"] if cell_differences(kdb, own, merged) else []
     names = {tile.cell(index).name for index in own.called_cells()}
     copies = {top.cell(index).name for index in merged.called_cells()}
     differences += sorted(names ^ copies)
-    for name in sorted(names & copies):
-        original, copy = tile.cell(name), top.cell(name)
-        for key in set(tile_layers) | set(top_layers):
-            first = kdb.Region(original.shapes(tile_layers[key])) if key in tile_layers else kdb.Region()
-            second = kdb.Region(copy.shapes(top_layers[key])) if key in top_layers else kdb.Region()
-            if not (first ^ second).is_empty():
-                differences.append(name)
-                break
-        if sum(counts(copy, top_layers).values()) > sum(counts(original, tile_layers).values()):
-            repeated += 1
-    return differences, repeated, len(names)
+    differences += [name for name in sorted(names & copies) if cell_differences(kdb, tile.cell(name), top.cell(name))]
+    return differences, len(names)
 
 
-def check_layout(results, handoff, empty_cells):
+def check_layout(results, handoff, empty_cells, kit_gds):
     try:
         import klayout.db as kdb
     except ImportError as error:
         raise CannotRun(f"no klayout module in {sys.executable}: {error}")
+    kit = read_kit(kdb, kit_gds)
     layouts = {}
     for level in LEVELS:
         path = handoff / "gds" / f"{level}.gds"
         if not path.is_file():
+            results.miss(f"gds/{level}.gds is missing, so its layout is not checked")
             continue
         layout = kdb.Layout()
         try:
@@ -216,8 +451,10 @@ def check_layout(results, handoff, empty_cells):
             results.miss(f"gds/{level}.gds has no layout for {' '.join(unexpected)}")
         box = layout.top_cells()[0].dbbox()
         layouts[level] = (layout, box)
-        results.ok(f"gds/{level}.gds: {layout.cells()} cells, {box.width():.3f} x {box.height():.3f} um"
+        results.ok(f"gds/{level}.gds: {sum(1 for _ in layout.each_cell())} cells, "
+                   f"{box.width():.3f} x {box.height():.3f} um"
                    + (f", no layout for {' '.join(ghosts)} (allowed)" if ghosts else ""))
+        compare_kit(kdb, results, level, layout, kit)
 
     # The top must carry the same tile as the tile's own GDS.
     if len(layouts) == 2:
@@ -226,15 +463,12 @@ def check_layout(results, handoff, empty_cells):
         if merged is None or merged.is_ghost_cell():
             results.miss("gds/pcn_top.gds has no layout for pcn_tile")
         else:
-            differences, repeated, cells = compare_tile(kdb, layouts["pcn_tile"][0], top_layout)
+            differences, cells = compare_tile(kdb, layouts["pcn_tile"][0], top_layout)
             if differences:
                 results.miss(f"the pcn_tile in gds/pcn_top.gds differs from gds/pcn_tile.gds in "
                              f"{len(differences)} cells: {' '.join(differences[:5])}")
             else:
                 results.ok(f"the pcn_tile in gds/pcn_top.gds matches gds/pcn_tile.gds in its {cells + 1} cells")
-            if repeated:
-                results.row("gds merge", f"{repeated} of {cells} tile cells",
-                            "carry each shape twice in the top (same geometry)")
     return {level: (box.width(), box.height()) for level, (_, box) in layouts.items()}
 
 
@@ -296,6 +530,7 @@ class Check:
         for path in [self.sram_lib, self.sram_lef] + self.kit_lefs:
             if not Path(path).is_file():
                 raise CannotRun(f"kit file {path} is missing")
+        self.constraints = Path(os.path.abspath(options.constraints))
         self.liberty_pins = {}
         self.lef_pins = {}
         self.netlist_ports = {}
@@ -390,20 +625,32 @@ class Check:
             libraries += [str(self.handoff / "lib" / f"pcn_tile_{corner}.lib"), str(self.sram_lib)]
         return libraries
 
-    def timing_session(self, name, level, corner, netlist, sdc=""):
+    def timing_session(self, name, level, corner, netlist, sdc="", kind=""):
+        """Links a netlist in sta at one corner, or, given an SDC, times it at SS and FF in openroad
+        with the LEFs, where the SDC finds the macros as in sign-off."""
         spef = self.handoff / "spef" / f"{level}_{self.rc_corner}.spef"
-        inputs = [Path(path) for path in self.corner_libraries(level, corner)] + [netlist]
+        corners = SDC_CORNERS if sdc else (corner,)
+        libraries = {corner: self.corner_libraries(level, corner) for corner in corners}
+        inputs = [Path(path) for paths in libraries.values() for path in paths] + [netlist]
+        environment = {"CHECK_NETLIST": str(netlist), "CHECK_TOP": level, "CHECK_SPEF": str(spef),
+                       "CHECK_SDC": str(sdc), "CHECK_SDC_KIND": kind, "CHECK_PORTS": str(self.work / f"{name}.ports"),
+                       "CHECK_REPORT": str(self.work / f"{name}.rpt"),
+                       "CHECK_UNCONSTRAINED": str(self.work / f"{name}.unconstrained")}
+        tool = "sta"
         if sdc:
-            inputs += [spef, sdc]
+            lefs = self.kit_lefs + ([self.handoff / "lef" / "pcn_tile.lef", self.sram_lef] if level == "pcn_top" else [])
+            inputs += [spef, sdc] + [Path(path) for path in lefs]
+            environment["CHECK_LEFS"] = " ".join(str(path) for path in lefs)
+            environment["CHECK_CORNERS"] = " ".join(corners)
+            environment.update({f"CHECK_LIBS_{corner}": " ".join(paths) for corner, paths in libraries.items()})
+            tool = "openroad"
+        else:
+            environment["CHECK_LIBS"] = " ".join(libraries[corner])
         absent = [self.shown(path) for path in inputs if not path.is_file()]
         if absent:
             raise CannotRun(f"{' '.join(absent)} missing")
-        return session(name, ["sta", "-no_init", "-no_splash", "-threads", self.threads, "-exit",
-                              str(HERE / "check_timing.tcl")],
-                       {"CHECK_LIBS": " ".join(self.corner_libraries(level, corner)),
-                        "CHECK_NETLIST": str(netlist), "CHECK_TOP": level, "CHECK_SPEF": str(spef),
-                        "CHECK_SDC": str(sdc), "CHECK_PORTS": str(self.work / f"{name}.ports"),
-                        "CHECK_REPORT": str(self.work / f"{name}.rpt")}, self.work)
+        return session(name, [tool, "-no_init", "-no_splash", "-threads", self.threads, "-exit",
+                              str(HERE / "check_timing.tcl")], environment, self.work)
 
     # NETLISTS WITH SUPPLIES
     def pg_netlists(self):
@@ -425,46 +672,153 @@ class Check:
             self.results.ok(f"verilog/{name}.v linked: {cells} timed cells, {boxes} taps, fill and decap "
                             f"({len(masters)} masters) without a timing view, supplies {' '.join(sorted(supplies))}")
 
+    # CONSTRAINTS
+    # The hand-off SDC must be plain SDC that says on its first line how it was made.
+    def plain_sdc(self):
+        for level in LEVELS:
+            for mode in MODES:
+                name = f"sdc/{level}_{mode}.sdc"
+                path = self.handoff / name
+                if not path.is_file():
+                    continue
+                text = path.read_text(errors="replace")
+                first = text.split("\n", 1)[0]
+                if not first.startswith(f"# Generated by {SDC_GENERATOR} "):
+                    self.results.miss(f"{name}: the first line does not say that {SDC_GENERATOR} generated it")
+                faults = plain_sdc_faults(text)
+                for line, fault in faults[:5]:
+                    self.results.miss(f"{name} line {line} is no plain SDC: {fault}")
+                if len(faults) > 5:
+                    self.results.miss(f"{name}: {len(faults) - 5} more places that are no plain SDC")
+                commands = len(re.findall(r"^[a-z_]+", text, re.M))
+                if not faults:
+                    self.results.ok(f"{name}: {commands} commands, all of SDC 2.1")
+                self.results.row(f"plain {name}", f"{commands} commands", f"{len(faults)} not plain SDC")
+
+    def unconstrained(self, name, clean):
+        """The endpoints that check_setup lists as unconstrained."""
+        path = self.work / f"{name}.unconstrained"
+        if not path.is_file():
+            raise CannotRun(f"no {path.name}")
+        lines = [line for line in path.read_text().splitlines() if line.strip()]
+        if clean == "1":
+            if lines:
+                raise CannotRun(f"check_setup passed and listed {lines[0]!r} in {path.name}")
+            return set()
+        heading = re.fullmatch(r"Warning: There (?:are|is) (\d+) unconstrained endpoints?\.", lines[0]) if lines else None
+        endpoints = [line.strip() for line in lines[1:]]
+        if not heading or int(heading.group(1)) != len(endpoints) or not all(re.fullmatch(r"  \S+", line)
+                                                                             for line in lines[1:]):
+            raise CannotRun(f"unparsed check_setup report {path.name}: {lines[:2]}")
+        return set(endpoints)
+
+    def sdc_timing(self, name, label, shown, facts, kind):
+        """Worst setup and hold at each corner and the unconstrained endpoints of one session, with its misses."""
+        log = self.work / f"{name}.log"
+        # The SRAM's one typical model is read for each corner.
+        patterns = SESSION_LINES + [re.compile(rf"\[WARNING STA-1140\] {re.escape(str(self.sram_lib))} line 1, "
+                                               rf"library {re.escape(self.sram)} already exists\.")]
+        unparsed = [line for line in log.read_text(errors="replace").splitlines()
+                    if line.strip() and not any(pattern.fullmatch(line) for pattern in patterns)]
+        if unparsed:
+            self.results.miss(f"{label}, {shown}: the session printed {len(unparsed)} unparsed lines, "
+                              f"the first: {unparsed[0][:160]} (see {log})")
+        if kind == "handoff":
+            for what, defined in facts_of(facts, "defined"):
+                self.results.miss(f"{label}, {shown}: reading it defined the {what} {defined}")
+            for clock, state in facts_of(facts, "clock"):
+                if state != "propagated":
+                    self.results.miss(f"{label}, {shown}: leaves {clock} {state}")
+        (clean,), = facts_of(facts, "check_setup")
+        figures = {"unconstrained": self.unconstrained(name, clean)}
+        for check in ("setup", "hold"):
+            values = dict(facts_of(facts, check))
+            for corner in SDC_CORNERS:
+                if corner not in values:
+                    raise CannotRun(f"no worst {check} at {corner} in {name}.facts")
+                value = float(values[corner])
+                figures[check, corner] = None if abs(value) > 1e20 else value
+                if figures[check, corner] is None:
+                    self.results.miss(f"{label} at {corner}, {shown}: no constrained {check} path")
+        return figures
+
     # TIMING
+    # Each level is timed in each mode at SS and FF from the hand-off's netlist and SPEF, once with
+    # the hand-off SDC and once with the mode file of constraints/, and the two must agree. Both
+    # corners share a session, as in the flow and in write_sdc.tcl, since the mode files take their
+    # reference pins from the corners loaded.
     def timing(self):
+        self.plain_sdc()
         for level in LEVELS:
             netlist = self.handoff / "verilog" / f"{level}.v"
             spef = f"spef/{level}_{self.rc_corner}.spef"
-            for corner, mode in [(corner, "func") for corner in CORNERS] + [("slow", "shift")]:
-                name = f"{level}_{corner}_{mode}"
-                label = f"{level} {corner} {mode}"
-                try:
-                    sdc = self.handoff / "sdc" / f"{level}_{mode}.sdc"
-                    facts = self.timing_session(name, level, corner, netlist, sdc)
-                except CannotRun as error:
-                    self.results.miss(f"{label}: could not run ({error})")
-                    self.results.row(label, "could not run", "")
-                    continue
-                (cells,), = facts_of(facts, "cells")
-                (boxes, *masters), = facts_of(facts, "black_boxes")
-                (annotated, loaded), = facts_of(facts, "annotation")
-                (setup,), = facts_of(facts, "setup")
-                (hold,), = facts_of(facts, "hold")
-                self.netlist_ports[level] = set((self.work / f"{name}.ports").read_text().split())
-                if int(boxes):
-                    self.results.miss(f"{label}: verilog/{level}.v has cells without a timing view: "
-                                      f"{' '.join(masters)}")
-                if level in self.pg_cells and int(cells) != self.pg_cells[level]:
-                    self.results.miss(f"{label}: verilog/{level}.v has {cells} timed cells, "
-                                      f"verilog/{level}_pg.v {self.pg_cells[level]}")
-                if int(loaded) == 0 or int(annotated) < int(loaded):
-                    first = " ".join(net for (net,) in facts_of(facts, "unannotated_net"))
-                    self.results.miss(f"{label}: {spef} annotates {annotated} of {loaded} loaded nets (first: {first})")
-                paths = []
-                for check, value in (("setup", float(setup)), ("hold", float(hold))):
-                    if abs(value) > 1e20:
-                        self.results.miss(f"{label}: no constrained {check} path")
-                        paths.append(f"{check} none")
-                    else:
-                        paths.append(f"{check} {value:+.1f} ps")
-                self.results.ok(f"{label}: {cells} cells, {annotated} of {loaded} loaded nets annotated, "
-                                f"{', '.join(paths)}")
-                self.results.row(label, f"{annotated}/{loaded} nets", ", ".join(paths))
+            for mode in MODES:
+                label = f"{level} {mode}"
+                sources = {"handoff": (self.handoff / "sdc" / f"{level}_{mode}.sdc", f"sdc/{level}_{mode}.sdc"),
+                           "constraints": (self.constraints / f"{level}_{mode}.sdc",
+                                           f"constraints/{level}_{mode}.sdc")}
+                figures = {}
+                for kind, (sdc, shown) in sources.items():
+                    name = f"{level}_{mode}_{kind}"
+                    try:
+                        facts = self.timing_session(name, level, "", netlist, sdc, kind)
+                        figures[kind] = self.sdc_timing(name, label, shown, facts, kind)
+                    except CannotRun as error:
+                        self.results.miss(f"{label}, {shown}: could not run ({error})")
+                        continue
+                    if kind == "handoff":
+                        self.netlist(level, label, spef, name, facts)
+                self.compare(level, mode, sources, figures)
+
+    def netlist(self, level, label, spef, name, facts):
+        (cells,), = facts_of(facts, "cells")
+        (boxes, *masters), = facts_of(facts, "black_boxes")
+        (annotated, loaded), = facts_of(facts, "annotation")
+        self.netlist_ports[level] = set((self.work / f"{name}.ports").read_text().split())
+        if int(boxes):
+            self.results.miss(f"{label}: verilog/{level}.v has cells without a timing view: {' '.join(masters)}")
+        if level in self.pg_cells and int(cells) != self.pg_cells[level]:
+            self.results.miss(f"{label}: verilog/{level}.v has {cells} timed cells, "
+                              f"verilog/{level}_pg.v {self.pg_cells[level]}")
+        if int(loaded) == 0 or int(annotated) < int(loaded):
+            first = " ".join(net for (net,) in facts_of(facts, "unannotated_net"))
+            self.results.miss(f"{label}: {spef} annotates {annotated} of {loaded} loaded nets (first: {first})")
+        else:
+            self.results.ok(f"{label}: {cells} cells, {annotated} of {loaded} loaded nets annotated")
+
+    def compare(self, level, mode, sources, figures):
+        """Rows of both SDCs at each corner; misses where they differ by more than the tolerance."""
+        def slack(value):
+            return "none" if value is None else f"{value:+.2f}"
+
+        both = len(figures) == 2
+        if both and figures["handoff"]["unconstrained"] != figures["constraints"]["unconstrained"]:
+            handoff, constraints = figures["handoff"]["unconstrained"], figures["constraints"]["unconstrained"]
+            self.results.miss(f"{level} {mode}: {len(handoff)} unconstrained endpoints from {sources['handoff'][1]}, "
+                              f"{len(constraints)} from {sources['constraints'][1]}, "
+                              f"such as {' '.join(sorted(handoff ^ constraints)[:3])}")
+            both = False
+        for corner in SDC_CORNERS:
+            where = f"{level} {corner} {mode}"
+            cells = [f"{sources[kind][1]}: " + (f"setup {slack(figures[kind]['setup', corner])}, "
+                                                 f"hold {slack(figures[kind]['hold', corner])} ps, "
+                                                 f"{len(figures[kind]['unconstrained'])} unconstrained"
+                                                 if kind in figures else "could not run")
+                     for kind in sources]
+            self.results.row(where, *cells)
+            if len(figures) < 2:
+                continue
+            agree = both
+            for check in ("setup", "hold"):
+                values = figures["handoff"][check, corner], figures["constraints"][check, corner]
+                if None in values:
+                    agree = False
+                elif abs(values[0] - values[1]) > SDC_TOLERANCE_PS:
+                    agree = False
+                    self.results.miss(f"{where}: worst {check} {values[0]:+.2f} ps from {sources['handoff'][1]}, "
+                                      f"{values[1]:+.2f} ps from {sources['constraints'][1]}")
+            if agree:
+                self.results.ok(f"{where}: {' and '.join(cells)} agree")
 
     # PORTS
     # Netlist ports, LEF signal pins and Liberty pins must name the same ports.
@@ -503,18 +857,36 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--rc-corner", required=True)
     parser.add_argument("--sram", nargs=2, required=True, metavar=("LIB", "LEF"))
+    parser.add_argument("--constraints", type=Path, default=HERE.parent.parent / "constraints")
+    parser.add_argument("--kit-gds", nargs="+", type=Path, help="the kit's cell GDS, by default the config's GDS_FILES")
+    parser.add_argument("--only-layout", action="store_true")
+    parser.add_argument("--only-sdc", action="store_true", help="only the SDC part: plain SDC and its timing")
     options = parser.parse_args()
 
     try:
         check = Check(options)
-        check.files()
-        boxes = check_layout(check.results, check.handoff, {check.sram})
-        check.liberty()
-        check.physical(boxes)
-        check.pg_netlists()
-        check.timing()
-        check.ports()
-        check.upf()
+        kit_gds = options.kit_gds
+        if not kit_gds:
+            platform = str(options.flow_home / "platforms")
+            variables = orfs_variables(options.flow_home, os.path.abspath(options.config), ["GDS_FILES"])
+            kit_gds = [Path(path) for path in variables["GDS_FILES"] if path.startswith(platform)]
+        absent = [str(path) for path in kit_gds if not path.is_file()]
+        if not kit_gds or absent:
+            raise CannotRun(f"kit GDS missing: {' '.join(absent) or 'GDS_FILES names none in the platform'}")
+
+        if options.only_layout:
+            check_layout(check.results, check.handoff, {check.sram}, kit_gds)
+        elif options.only_sdc:
+            check.timing()
+        else:
+            check.files()
+            boxes = check_layout(check.results, check.handoff, {check.sram}, kit_gds)
+            check.liberty()
+            check.physical(boxes)
+            check.pg_netlists()
+            check.timing()
+            check.ports()
+            check.upf()
     except CannotRun as error:
         print(f"check_handoff: could not run: {error}")
         return NOT_RUN

@@ -35,19 +35,23 @@ def describe(name, levels, root, changed, files):
     level = next((level for level in levels if stem == level or stem.startswith(level + "_")), "")
     rest = stem[len(level) + 1:] if level else ""
 
-    if folder in ("sdc", "upf"):
-        source = ("constraints/" if folder == "sdc" else "upf/") + file
+    if folder == "upf":
+        source = "upf/" + file
         if source in changed:
             source += " (working tree, differs from the commit)"
-        return level, folder, rest, "", source
+        return level, folder, rest, "", source + " with verilog/pcn_top.v"
 
     variant, database, gds = levels[level]
     if folder == "gds":
         return level, "gds", "", variant, shown(gds, root)
     source = shown(database, root)
-    if folder == "lib":
+    if folder in ("sdc", "lib"):
         spef = next(file for file in files if file.startswith(f"spef/{level}_"))
-        return level, "liberty", rest, variant, f"{source} with {spef} and sdc/{level}_flow.sdc"
+        constraints = f"constraints/{level}_{rest if folder == 'sdc' else 'flow'}.sdc"
+        if constraints in changed:
+            constraints += " (working tree, differs from the commit)"
+        view = "sdc" if folder == "sdc" else "liberty"
+        return level, view, rest, variant, f"{source} with {spef} and {constraints}"
     if folder == "verilog":
         return level, "netlist_pg" if rest == "pg" else "netlist", "", variant, source
     view = {"lef": "abstract", "spef": "spef"}[folder]
