@@ -167,7 +167,7 @@ SRAM load
 ---------
 
 The specification counts 4 mW for each SRAM macro, since its abstract carries no power.
-Sign-off's power reads 5.59 mW for each at peak from the macro's Liberty. The same
+The macro's Liberty gives 5.57 to 5.59 mW at peak under the workload. The same
 analysis of the release databases with ``IR_RAM_MW=5.59`` (7.0 mW each at 1.25 times
 peak) reads:
 
@@ -180,9 +180,174 @@ peak) reads:
 
 The worst VSS point then moves to the SRAM of delay line 5 (158.8, 113.6).
 
-Sign-off's own IR check reads the top at 13.5 mV, 1.92% at peak, with its own power of
-every instance. That is more than this analysis gives at 1.25 times peak. Its model of
-the loads is not the one used here, and the difference was not traced.
+Sign-off's figure
+-----------------
+
+Sign-off's IR check reads the top at 13.5 mV on VDD, 1.92% of 0.7 V at peak, against
+its limit of 2.0%. This analysis reads 7.97 mV, 1.14%, on the same rail at 1.25 times
+peak. The tile has no load on VDD, so both figures are the top's alone. The difference
+lies in the loads. The grid, the sources and the solver are the same, except that M8
+and M9 take 0.400 ohm a square here and 0.401 in sign-off.
+
+Sign-off's power check takes each instance's Liberty power under the workload and writes
+it to power/instances.tsv. It then adds a fixed figure to every instance of a macro. Each
+``pcn_tile``, whose Liberty has no power, gets the 16.18 mW of the tile's own sign-off
+run. Each ``fakeregfile_64x64`` gets the 4 mW of ``macro_mw`` in the top's limits
+(section ``[power]``) on top of its own Liberty power. These sums make up
+``macro_power_mw``, and the solver takes them as the load of each instance. The lines
+below are from the top's sign-off run on the ``release_1_0`` databases.
+
+.. code-block:: text
+
+   report.json
+   "power_mw": 232.06413453759703,
+   "macro_power_mw": 206.0645007906654,
+   "each pcn_tile counts with the 16.18 mW of its own run",
+   "the power of fakeregfile_64x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates"
+   drop/VDD      1.9243 % (at most 2), 13.5 mV at clkbuf_4_0_0_u_delay_line_2.gated_clk (250.614, 175.77)
+   drop/VDD_PRB  0.58843 % (at most 2), 4.12 mV at u_tile_5 (144.315, 50.568)
+   drop/VSS      1.7314 % (at most 2), 12.1 mV at u_delay_line_5.u_delay_ram.u_regfile (158.836, 113.568)
+
+   power/instances.tsv (instance, cell, total_w)
+   u_delay_line_0.u_delay_ram.u_regfile  fakeregfile_64x64  0.005587510298937559
+   u_delay_line_3.u_delay_ram.u_regfile  fakeregfile_64x64  0.005568469408899546
+   u_tile_0                              pcn_tile           0.0
+
+   ir/VDD.tcl and ir/VDD_PRB.tcl (load of each instance in W)
+   "u_delay_line_0.u_delay_ram.u_regfile" "0.00958751029893756"
+   "u_tile_0" "0.016180433341373975"
+
+   ir/VDD.log
+   Total power      : 9.65e-02 W
+   Worstcase IR drop: 1.35e-02 V
+   Percentage drop  : 1.92 %
+
+The file lists the eight SRAMs at 5.569 to 5.588 mW, 44.62 mW together, and every tile
+at 0. The macros therefore count 8 x 16.180 + 44.62 + 8 x 4.0 = 206.06 mW, and the top's
+own cells the other 26.00 mW. Each SRAM is counted at 9.57 to 9.59 mW where the
+specification gives 4 mW.
+
+Steps
+~~~~~
+
+We ran ``make ir-report`` on the databases and SPEF of ``release_1_0`` (the top's ECO
+variant and the tile's base variant) and moved its inputs toward sign-off's one at a
+time. Each row keeps the changes above it. ``IR_INST_POWER`` names a sign-off run's
+power/instances.tsv, whose power then replaces the timer's for the top's standard cells.
+The tile's load needs no step, because the analysis already takes the tile's sign-off
+peak of 16.18 mW, which is what sign-off counts. Every row is fed at the 1,008 feed
+points of the 48 bumps (160 on VDD, 328 on VDD_PRB, 520 on VSS). Each figure is the
+top's worst drop, with the rail's load in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Tile, SRAM, top's cells
+     - VDD
+     - VDD_PRB
+     - VSS
+   * - ``make ir-report`` as committed, 1.25 times peak
+     - 20.23 and 5.00 mW each, timer 21.9 mW
+     - 7.97 mV, 1.138% (54.11 mW)
+     - 5.14 mV, 0.734% (169.57 mW)
+     - 6.97 mV, 0.996% (223.68 mW)
+   * - ``IR_LOAD_SCALE=1.0``
+     - 16.18 and 4.00 mW each, timer 17.5 mW
+     - 6.37 mV, 0.910% (43.29 mW)
+     - 4.11 mV, 0.588% (135.66 mW)
+     - 5.58 mV, 0.796% (178.95 mW)
+   * - ``IR_RAM_MW=9.59``
+     - 16.18 and 9.59 mW each, timer 17.5 mW
+     - 11.32 mV, 1.617% (88.01 mW)
+     - 4.11 mV, 0.588% (135.66 mW)
+     - 11.83 mV, 1.690% (223.67 mW)
+   * - ``IR_INST_POWER``, sign-off's power/instances.tsv
+     - 16.18 and 9.59 mW each, workload 26.0 mW
+     - 13.47 mV, 1.924% (96.57 mW)
+     - 4.11 mV, 0.587% (135.59 mW)
+     - 12.13 mV, 1.733% (232.16 mW)
+   * - ``IR_M8_RES=0.010025 IR_M9_RES=0.010025``, 0.401 ohm a square
+     - as above
+     - 13.47 mV, 1.925% (96.57 mW)
+     - 4.12 mV, 0.588% (135.59 mW)
+     - 12.14 mV, 1.734% (232.16 mW)
+   * - Sign-off ``ir``, peak
+     - 16.18 and 9.57 to 9.59 mW each, workload 26.0 mW
+     - 13.47 mV, 1.924% (96.47 mW)
+     - 4.12 mV, 0.588% (135.59 mW)
+     - 12.12 mV, 1.731% (232.06 mW)
+
+The worst points follow the loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - As committed
+     - Sign-off, and this analysis with sign-off's cell power
+   * - VDD
+     - ``clkbuf_4_13__f_trace_clk_regs`` (250.6, 176.3)
+     - ``clkbuf_4_0_0_u_delay_line_2.gated_clk`` (250.6, 175.8)
+   * - VDD_PRB
+     - ``u_tile_5`` (144.3, 50.6)
+     - ``u_tile_5`` (144.3, 50.6)
+   * - VSS
+     - ``clkbuf_4_1_0_u_delay_line_2.gated_clk`` (250.6, 176.6)
+     - SRAM of delay line 5 (158.8, 113.6)
+
+Both worst VDD points are clock buffers at x = 250.6 um, beside the SRAM of delay line 2,
+whose supply pin the solver places at (244.8, 177.1). With the SRAMs at 9.59 mW and the
+timer's cell power, the worst VDD point is the SRAM of delay line 0 (72.9, 177.1). The
+workload's cell power moves it back to the clock buffer.
+
+Once the top's cells take sign-off's power, the two analyses agree at every supply pin.
+We compared the voltage files pin by pin (141,597 pins on VDD, 24,684 on VDD_PRB,
+166,281 on VSS), and the largest difference is 0.011 mV on VDD, 0.007 mV on VDD_PRB and
+0.015 mV on VSS. It
+sits at the SRAMs, because this analysis gives each SRAM 9.59 mW and sign-off its own
+Liberty figure plus 4 mW, 0.10 mW less for the eight. The feed points are the same
+squares in both, compared box by box. The sign-off sources were written by
+``make ir-sources`` from the placed database, and the final grid gives the same points.
+Setting M8 and M9 to sign-off's 0.401 ohm a square moves no worst figure by more than
+0.01 mV (the last step).
+
+Of the 5.5 mV between the two VDD figures, the load scale takes off 1.60 mV, the SRAM
+load adds 4.95 mV and the workload's cell power adds 2.15 mV, in the order of the table.
+The timer at the assumed peak activity gives the top's own cells 17.5 mW, and the
+workload 26.0 mW. Both put 6.2 mW on VDD_PRB, where the probe strips sit, so the whole
+difference is on VDD (11.3 against 19.9 mW). The load scale of 1.25 does not cover it.
+Two runs outside the chain show this at the specification's SRAM load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tile, SRAM, top's cells
+     - VDD
+     - VDD_PRB
+     - VSS
+   * - ``IR_LOAD_SCALE=1.0 IR_INST_POWER``
+     - 16.18 and 4.00 mW each, workload 26.0 mW
+     - 10.94 mV, 1.563% (51.85 mW)
+     - 4.11 mV, 0.587% (135.59 mW)
+     - 8.33 mV, 1.190% (187.44 mW)
+   * - ``IR_INST_POWER`` at 1.25 times peak
+     - 20.23 and 5.00 mW each, workload 32.5 mW
+     - 13.68 mV, 1.954% (64.81 mW)
+     - 5.14 mV, 0.734% (169.49 mW)
+     - 10.41 mV, 1.488% (234.30 mW)
+
+At peak and the specification's SRAM load, VDD reads 10.94 mV, so the SRAM load above
+the specification's adds 2.53 mV to sign-off's figure. At 1.25 times peak with the
+workload's cell power, this analysis reads VDD 13.68 mV, 1.954%. That is still inside
+the top's share of 2.5% and the rail's 3%, and above the 7.97 mV that the timer's power
+gives.
+
+Sign-off's configuration is kept as it is. Its SRAM load of 9.57 to 9.59 mW is above the
+specification's 4 mW, so at the same load scale its figure is the pessimistic one. The
+default of ``make ir-report`` is unchanged. ``IR_INST_POWER`` is empty by default, and
+so run on these databases the report gives exactly the figures of the Results section.
 
 Drop maps
 ---------
@@ -235,7 +400,13 @@ Not checked
 -----------
 
 - The tile's load is spread by OpenSTA power at assumed peak activity, not by the
-  workload's own power of each instance.
+  workload's own power of each instance. The tile's sign-off run reads 1.96 mV on its
+  VDD at peak, at the same clock leaf buffer where this analysis reads 1.16 mV at 1.0
+  times peak (1.45 mV at 1.25). That difference was not traced.
+- By default the top's cells also take the timer's power, which puts 11.3 mW on VDD where
+  the workload puts 19.9 mW (section Sign-off's figure).
+- Each SRAM takes one figure here. Sign-off's own figures (9.569 to 9.588 mW) were not
+  given to this analysis, which leaves the differences of up to 0.015 mV at the SRAM pins.
 - The top solver reports each macro at its pins. Current spread inside the tile under
   the top's M7 straps is covered by the tile's run alone, whose sources are ideal.
 - Current density is not judged.

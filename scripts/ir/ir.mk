@@ -13,6 +13,10 @@ IR_LIMIT_PCT := 2.5
 IR_RAM_MW := 4.0
 IR_PAD_UM := 24
 
+# A sign-off run's power/instances.tsv, whose workload power then replaces the
+# timer's for the top's standard cells. Empty by default.
+IR_INST_POWER ?=
+
 # M8 and M9 take the resistance that sign-off gives them (kOhm/um at the
 # narrowest width, 0.4 ohm a square). The extraction rules' 8.4e-3 and 8.9e-3
 # read about 5% less drop.
@@ -83,6 +87,7 @@ define IR_TOP
 	IR_OUT=$(IR_WORK)/$(1) IR_DB=$(IR_WORK)/$(1)/pcn_top.odb IR_POINTS=$(2) IR_SPEF=$(3) \
 	    IR_TILE_LIB=$(IR_WORK)/$(1)/pcn_tile_typical.lib \
 	    IR_TILE_MW=$$(awk '$$1 == "peak_mw" {print $$2}' $(IR_WORK)/tile/peak.tsv) IR_RAM_MW=$(IR_RAM_MW) \
+	    IR_INST_POWER=$(IR_INST_POWER) \
 	    IR_LOAD_SCALE=$(IR_LOAD_SCALE) IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_M8_RES=$(IR_M8_RES) IR_M9_RES=$(IR_M9_RES) \
 	    PLATFORM_DIR=$(IR_PLATFORM) $(IR_OPENROAD) -exit $(IR_SCRIPTS)/ir.tcl > $(IR_WORK)/$(1)/ir.log 2>&1; \
 	    top=$$?; \

@@ -69,6 +69,22 @@ foreach inst [$block getInsts] {
 # Standard cells take the timer's power at peak activity, the tiles their own
 # run's peak and the macros the specification's figure, each times the load
 # scale. Unplaced cells carry no current, so they are counted apart.
+# IR_INST_POWER, if given, is the power/instances.tsv of a sign-off run, and
+# the standard cells then take its workload power in place of the timer's.
+set listed {}
+if {[info exists ::env(IR_INST_POWER)] && $::env(IR_INST_POWER) ne ""} {
+    set stream [open $::env(IR_INST_POWER)]
+    gets $stream
+    while {[gets $stream line] >= 0} {
+        lassign [split $line \t] name cell internal switching leakage total
+        dict set listed $name $total
+    }
+    close $stream
+    if {![dict size $listed]} {
+        utl::error FLW 979 "$::env(IR_INST_POWER) lists no instance."
+    }
+}
+
 set watts {}
 set own_watts {}
 set left_out 0.0
@@ -85,6 +101,12 @@ foreach inst [$block getInsts] {
         set power [expr {$ram_mw / 1e3}]
     } elseif {$sta_inst eq "NULL" || [$sta_inst liberty_cell] eq "NULL"} {
         continue
+    } elseif {[dict size $listed]} {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![dict exists $listed $name]} {
+            utl::error FLW 979 "$name is not listed in $::env(IR_INST_POWER)."
+        }
+        set power [expr {[dict get $listed $name] * $load_scale}]
     } else {
         set power [expr {$own * $load_scale}]
     }
@@ -455,6 +477,9 @@ puts $notes "load_scale\t$load_scale"
 puts $notes [format "tile_mw\t%.3f" $tile_mw]
 puts $notes [format "ram_mw\t%.3f" $ram_mw]
 puts $notes "wires\t$wires"
+if {[dict size $listed]} {
+    puts $notes "cell_power\t$::env(IR_INST_POWER)"
+}
 set die [$block getDieArea]
 puts $notes "die_um\t[join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [expr {double($value) / $units}]}] ,]"
 puts $notes "unplaced_instances\t$unplaced"
