@@ -341,12 +341,12 @@ and FF.
 The read-back check reads them with no proc defined and nothing sourced, and misses any
 command outside SDC 2.1. It times each level in each mode at SS and FF from the hand-off
 SDC and from the mode file, on the hand-off netlist and SPEF, with both corners in one
-session. On the databases of a full build of commit 6b7c3e5 the two gave the same worst
-setup and hold at both corners (the check allows 0.5 ps) and the same unconstrained
-endpoints (``check_setup``): none in ``func``, 3,842 of the tile and 1,536 of the top in
+session. In the release run ``release_1_1`` the two gave the same worst setup and hold
+at both corners (the check allows 0.5 ps) and the same unconstrained endpoints
+(``check_setup``): none in ``func``, 3,842 of the tile and 1,536 of the top in
 ``shift``. Timed one corner to a session, as sign-off reads them, the mode file takes the
-register nearest that corner's mean instead, and the plain SDC then differed by at most
-2.1 ps of worst slack, the tile's setup at SS in ``func``.
+register nearest that corner's mean instead. On the databases of release 1.0 the plain
+SDC then differed by at most 2.1 ps of worst slack, the tile's setup at SS in ``func``.
 ``make handoff-check-sdc-spoiled`` shows the check failing on a copy with one exception
 dropped and one ``source`` added.
 
@@ -672,8 +672,12 @@ the chip.
   buffers are made by the flow. A tool that reads it with the RTL places nothing of the
   strips. Use the hand-off UPF with the netlists.
 - The top is signed off with the tile's Liberty views, which leave out the derates of
-  the tile's own paths and the slew at its clock pin. Flat timing of both netlists is
-  therefore part of ``make signoff``. In the release run it reads +23.0 ps of setup at SS
-  and +4.2 ps of hold at FF (inside ``u_tile_6``), and +20.7 ps of hold at the probe pins
-  into the tiles, which the strip's hold buffers give. A chip flow that times the block
-  by its views alone must keep the probe ports' minimum delay at 0 or more.
+  the tile's own paths and the slew at its clock pin, and set no slew limit on its
+  inputs. Flat timing of both netlists is therefore part of ``make signoff``. In the
+  release run ``release_1_1`` it reads +14.3 ps of hold at FF, and at least +16.1 ps at
+  the probe pins into the tiles, which the strip's hold buffers give. It misses setup at
+  SS by 20.4 ps on three paths from the ``scan_in`` ports into the tiles' chains in
+  ``func``, because the top drives those tile pins with up to 641 ps of slew, which the
+  views neither limit nor model. A chip flow that times the block by its views alone
+  must keep the probe ports' minimum delay at 0 or more, and must time the scan inputs
+  into the tiles flat or with an added margin until the block is built again.

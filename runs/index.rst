@@ -208,3 +208,13 @@ and DRC are counted only after routing.
      - 0
      - 3,261 delay cells (1,702 before), 57% utilisation
      - tile_hold_eco.rst
+   * - ``release_1_1``
+     - both levels, ``make signoff`` from an empty build folder, commit ``8824ab6``
+     - GDS, SIGNOFF PASS at both levels; flat timing misses setup at SS
+     - +134.6 (flat -20.4)
+     - 0 (flat -25.7)
+     - +14.3 (tile +16.1, flat +14.3)
+     - 0
+     - 0
+     - 25,771 cells, 54.9%, 3.77% SLVT, IR 1.73% at peak
+     - release_1_1.rst, tile_hold_eco.rst

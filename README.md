@@ -7,52 +7,75 @@ ASAP7. Eight hardened concentrator tiles (`pcn_tile`) sit on the switchable rail
 the always-on top (`pcn_top`) holds the AHB-Lite registers, the isolation clamps, eight
 delay-line SRAM macros and the lane output registers.
 
-![Routed top](runs/release_1_0.png)
+![Routed top](runs/release_1_1.png)
 
-The picture is the routed top of release 1.0 (run `release_1_0`): the eight tiles as
+The picture is the routed top of release 1.1 (run `release_1_1`): the eight tiles as
 hardened blocks in two rows, the eight SRAM macros in the spine under their tiles' lane
 pins, the spine's cells and fill in green with the flops darker, and the probe buffer
 strips along the north and south edges.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `49ce8e7`, tagged `v1.0`. Its release run `release_1_0` ran
-`make signoff` in a new clone with an empty build folder (runs/release_1_0.rst) and gave
-SIGNOFF PASS for `pcn_tile` and `pcn_top`. Every own check of `make signoff` passed too:
-flat timing, level figures, scan shift of both levels, clamp and reset simulations on the
-final netlist, IR of both levels and the hand-off read-back. Later commits change only
-documents, run records and the pending list.
+A release is a commit of main and its release run, `make signoff` in a new clone with an
+empty build folder.
+
+| Release | Commit | Release run | Result |
+| --- | --- | --- | --- |
+| 1.0 | `49ce8e7` | `release_1_0` (runs/release_1_0.rst) | SIGNOFF PASS for both levels, every own check passes |
+| 1.1 | `8824ab6` | `release_1_1` (runs/release_1_1.rst) | SIGNOFF PASS for both levels; flat timing misses setup at SS by 20.4 ps, so 1.1 is not signed off |
+
+Release 1.1 repairs hold on the routed tile in an ECO stage, keeps at least 14 ps of hold
+at FF in the tile, the top and flat timing, hands off plain SDC, and merges the top's GDS
+with every kit cell defined once. Its flat timing miss is listed under Status and in
+signoff/pending. Later commits change documents, run records and an option of the IR
+script that is off by default, and no input of `make signoff`.
 
 ## Targets and results
 
-Every figure is from the release run `release_1_0` on commit `49ce8e7`. The mutant
-proof also runs in CI. runs/index.rst lists the runs and their records. Figures that rest
-on the SRAM model, which has a typical view only, are estimates.
+Every figure is from the release run `release_1_1` on commit `8824ab6`, except where a row
+names another run. The mutant proof also runs in CI. runs/index.rst lists the runs and
+their records. Figures that rest on the SRAM model, which has a typical view only, are
+estimates.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Lane words in each 1,000 trace cycles | 1000 | 1000 | `release_1_0`, sign-off bench `workload` | `49ce8e7` |
-| Fixed latency, pin to lane, less the delay | at most 10 cycles | 7 | `release_1_0`, sign-off bench `workload` | `49ce8e7` |
-| Mutants caught, all modules | 26 of 30 | 30 of 30 | `release_1_0`, sign-off `mutants` | `49ce8e7` |
-| Mutants caught, control logic | 14 of 20 | 19 of 20, the survivor proved equivalent | `release_1_0`, sign-off `mutants`; `make mutant-proofs` in CI | `49ce8e7`, CI at `8c2b4a2` |
-| RTL line and branch coverage | 90% each | 99.3% and 98.3% | `release_1_0`, sign-off `coverage` | `49ce8e7` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `release_1_0`, `signoff run` | `49ce8e7` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `release_1_0`, `signoff run` | `49ce8e7` |
-| Tile setup at SS and hold at FF, routed | no negative slack | +47.4 ps and +5.5 ps | `release_1_0`, sign-off `slack` | `49ce8e7` |
-| Top setup at SS and hold at FF, routed | no negative slack | +137.7 ps and +6.7 ps | `release_1_0`, sign-off `slack` | `49ce8e7` |
-| Flat timing across both levels, 3 corners, 2 modes | no negative slack | setup +23.0 ps at SS, hold +4.2 ps at FF; probe pins into the tiles +20.7 ps | `release_1_0`, `make flat-timing` | `49ce8e7` |
-| Top clock skew, `trace_clk`, SS | sign-off's port skew | 48.7 ps over the registers, 27.9 ps at port registers | `release_1_0`, sign-off `clocks`, `make level-checks` | `49ce8e7` |
-| Power at peak load | none stated | tile 16.18 mW, top 232.1 mW with the tiles and macros | `release_1_0`, sign-off `power` | `49ce8e7` |
-| Static IR drop at peak, sign-off | tile 0.4%, top 2.0% | tile 0.28%, top 1.92% | `release_1_0`, sign-off `ir` | `49ce8e7` |
-| Static IR drop at 1.25 times peak, top plus tile | 3% a rail | VDD 1.14%, VDD_PRB 0.94%, VSS 1.19% | `release_1_0`, `make ir-report` (runs/ir_final.rst) | `49ce8e7` |
-| Clamp simulation, final netlist | every lane, status and scan output known | pass, 2,572 trace cycles | `release_1_0`, `make clamp-sim` (runs/clamp_sim.rst) | `49ce8e7` |
-| Reset X check, final netlist | every output known after reset | pass, 40 control bits known, both reset orders | `release_1_0`, `make reset-x-sim` | `49ce8e7` |
-| Scan shift, every chain | all chains flush | tile 4 of 4, top 33 of 33 | `release_1_0`, `make tile-scan-sim top-scan-sim` | `49ce8e7` |
-| SLVT share | at most 25% a level | tile 0%, top 3.88% | `release_1_0`, `make level-checks` | `49ce8e7` |
-| Channels between tiles | at most 12 um | 9.882 um | `release_1_0`, `make level-checks` | `49ce8e7` |
-| Placed cells | about 219,000 | 223,472 in the tiles and 24,948 at the top | `release_1_0`, sign-off figures | `49ce8e7` |
-| Die | about 410 x 312 um | 374.544 x 290.790 um, frozen | `release_1_0`, `make level-checks` | `49ce8e7` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, UPF | 23 files read back, 0 misses | `release_1_0`, `make handoff` | `49ce8e7` |
+| Lane words in each 1,000 trace cycles | 1000 | 1000 | `release_1_1`, sign-off bench `workload` | `8824ab6` |
+| Fixed latency, pin to lane, less the delay | at most 10 cycles | 7 | `release_1_1`, sign-off bench `workload` | `8824ab6` |
+| Mutants caught, all modules | 26 of 30 | 30 of 30 | `release_1_1`, sign-off `mutants` | `8824ab6` |
+| Mutants caught, control logic | 14 of 20 | 19 of 20, the survivor proved equivalent | `release_1_1`, sign-off `mutants`; `make mutant-proofs` in CI | `8824ab6` |
+| RTL line and branch coverage | 90% each | 99.3% and 98.3% | `release_1_1`, sign-off `coverage` | `8824ab6` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `release_1_1`, `signoff run` | `8824ab6` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `release_1_1`, `signoff run` | `8824ab6` |
+| Tile setup at SS and hold at FF, routed | no negative slack | +48.1 ps and +16.1 ps | `release_1_1`, sign-off `slack` | `8824ab6` |
+| Top setup at SS and hold at FF, routed | no negative slack | +134.6 ps and +14.3 ps | `release_1_1`, sign-off `slack` | `8824ab6` |
+| Flat timing across both levels, 3 corners, 2 modes | no negative slack | **miss**: setup -20.4 ps at SS in func on three scan input paths into the tiles; hold +14.3 ps at FF | `release_1_1`, `make flat-timing` | `8824ab6` |
+| Top clock skew, `trace_clk`, SS | sign-off's port skew | 40.8 ps over the registers, 26.4 ps at port registers | `release_1_1`, sign-off `clocks`, `make level-checks` | `8824ab6` |
+| Power at peak load | none stated | tile 16.47 mW, top 234.7 mW with the tiles and macros | `release_1_1`, sign-off `power` | `8824ab6` |
+| Static IR drop at peak, sign-off | tile 0.4%, top 2.0% | tile 0.29%, top 1.73% | `release_1_1`, sign-off `ir` | `8824ab6` |
+| Static IR drop at 1.25 times peak, top plus tile | 3% a rail | VDD 1.08%, VDD_PRB 0.96%, VSS 1.42% | `release_1_1`, `make ir-report` | `8824ab6` |
+| Clamp simulation, final netlist | every lane, status and scan output known | pass, 2,572 trace cycles | `release_1_1`, `make clamp-sim` | `8824ab6` |
+| Reset X check, final netlist | every output known after reset | pass, 40 control bits known, both reset orders | `release_1_1`, `make reset-x-sim` | `8824ab6` |
+| Scan shift, every chain | all chains flush | tile 4 of 4, top 33 of 33 | `release_1_1`, `make tile-scan-sim top-scan-sim` | `8824ab6` |
+| SLVT share | at most 25% a level | tile 0%, top 3.77% | `release_1_1`, `make level-checks` | `8824ab6` |
+| Channels between tiles | at most 12 um | 9.882 um | `release_1_1`, `make level-checks` | `8824ab6` |
+| Placed cells | about 219,000 | 235,944 in the tiles and 25,771 at the top | `release_1_1`, sign-off figures | `8824ab6` |
+| Die | about 410 x 312 um | 374.544 x 290.790 um, frozen | `release_1_1`, `make level-checks` | `8824ab6` |
+| Hand-off views | GDS, LEF, Liberty, netlist, plain SDC, SPEF, UPF | 21 files read back, 0 misses, manifest at `8824ab6` with a clean tree | `release_1_1`, `make handoff` | `8824ab6` |
+
+The two IR figures count different loads. Sign-off's `ir` feeds the top at the 1,008 feed
+points of its 48 bumps and counts each tile at its own sign-off peak, each SRAM at its
+Liberty power plus the 4 mW that the limits add (about 9.6 mW, against the
+specification's 4 mW) and the top's cells at their power under the simulated workload.
+`make ir-report` feeds the top at the same points, takes each tile at 1.25 times its
+sign-off peak, each SRAM at 1.25 times the specification's 4 mW and the top's cells at
+1.25 times the timer's power at an assumed peak activity, and adds the tile's own drop
+from its M6 pins. Given sign-off's loads, the own analysis matches sign-off within
+0.02 mV at every supply pin (runs/ir_final.rst, on the databases of `release_1_0`).
+Sign-off's configuration is kept as it is. At the same load scale its SRAM load makes its
+figure the higher one, but the timer's power understates the top's cells on VDD (11.3 mW
+against 19.9 mW under the workload in `release_1_0`), and with the workload's cell power
+at 1.25 times peak the own analysis reads VDD 1.95% in `release_1_0`, above sign-off's
+figure and inside the 3% limit.
 
 ## Status
 
@@ -67,12 +90,14 @@ Closed:
   level (runs/gatesim.rst). Power is taken over the workload's toggle phase, the peak
   load.
 - Both levels through clock tree, routing and GDS, with the top's scan (33 chains, each
-  scan output gated by `scan_mode`), its bump-fed M7 to M9 mesh, its probe strips of
-  hold buffers (runs/strip_hold.rst), and an ECO stage on the routed top
-  (`make top-eco`) that repairs what the routed extraction shows.
-- `make handoff`: GDS, LEF, Liberty for each corner, netlists with and without supply
-  pins, SPEF, SDC for each mode and the UPF (with the strip buffers in `PD_PRB`), with a
-  manifest and a check that reads every view back.
+  scan output gated by `scan_mode`), its bump-fed M7 to M9 mesh and its probe strips of
+  hold buffers (runs/strip_hold.rst). Each level has an ECO stage on its routed database
+  (`make tile-eco`, `make top-eco`) that repairs hold against the routed extraction
+  with the margin that routing again takes back (runs/tile_hold_eco.rst).
+- `make handoff`: GDS with every cell defined once, LEF, Liberty for each corner,
+  netlists with and without supply pins, SPEF, plain SDC for each level and mode and the
+  UPF (with the strip buffers in `PD_PRB`), with a manifest and a check that reads every
+  view back.
 - The project's own checks, each with a spoiled input that it must fail: flat timing,
   SLVT share, outlines, channels, latency, skew and clock-pin slew (scripts/checks), the
   scan shift simulation of both levels (scripts/scan), the four-state clamp and reset
@@ -81,16 +106,25 @@ Closed:
 
 Open and known limits:
 
-- The flat hold margin is +4.2 ps at FF, inside a tile, below the 10 ps that the flow
-  repairs to. The tile alone has +5.5 ps.
-- The own IR analysis counts the specification's 4 mW for each SRAM macro. The macro's
-  Liberty gives 5.59 mW at peak, which sign-off's power and IR use. At that load the
-  sums read VDD 1.27% and VSS 1.48% (runs/ir_final.rst).
+- Flat timing misses setup at SS in func by 20.4 ps (TNS -25.7 ps) on three paths from
+  the top's `scan_in` ports into the tiles' scan chains (runs/release_1_1.rst,
+  signoff/pending). The top drives 13 tile scan inputs with up to 641 ps of slew, which
+  the tile's Liberty view neither limits nor models, so sign-off passes the top. The
+  fix, a slew limit on the tile pins that the top's repair and sign-off see, is not yet
+  built. Release 1.1 is not signed off until it is.
+- The own IR analysis takes the top's cells at the timer's power, which on VDD is about
+  half of their power under the workload. With the workload's power it reads VDD 1.95%
+  at 1.25 times peak on the databases of `release_1_0` (runs/ir_final.rst).
+- The tile's own IR run spreads its load by the timer's power and read 1.16 mV at peak
+  where sign-off's tile run read 1.96 mV, on the databases of `release_1_0`. That
+  difference was not traced.
 - The source UPF is written for the RTL and lists only the tiles in `PD_PRB`. The
   hand-off UPF lists the strip buffers too. No tool of the flow reads UPF 2.1, so the
   hand-off check compares names only.
-- `make top-scan-enable`, the slew of the top's `scan_en` tree with routed parasitics,
-  is not a step of `make signoff`.
+- The plain SDC names one reference register for each port delay, the one nearest the
+  mean clock arrival with SS and FF loaded together. Timed one corner a session, as
+  sign-off reads the mode files, the two differed by up to 2.1 ps of worst slack on the
+  databases of `release_1_0` (integration notes, Timing budgets).
 - The kit's extraction rules hold one model, so one SPEF of each level serves all three
   corners.
 - Integration notes, Known limits, lists the rest.
@@ -115,19 +149,27 @@ two streams side by side:
 
 ## Sign-off
 
-`make signoff` builds both levels to GDS with the top's ECO stage, runs `signoff run` on
-`pcn_tile` and then `pcn_top`, the flat timing, the level figures, the scan shift
-simulations of both levels, the clamp and reset simulations on the final netlist, the
-IR report of both levels and `make handoff`, and fails on any miss. It takes about
-three and a half hours and runs outside CI. `SIGNOFF_RECORD=--record` writes the
-sign-off figures into runs/signoff.csv.
+`make signoff` builds both levels to GDS, each with its ECO stage on the routed database
+(`make tile-eco`, `make top-eco`), then writes and reads back the hand-off views, runs
+`signoff run` on `pcn_tile` and then `pcn_top`, the flat timing, the level figures, the
+scan shift simulations of both levels, the slew of the top's `scan_en` tree with routed
+parasitics, the clamp and reset simulations on the final netlist and the IR report of
+both levels, and fails on any miss. The hand-off comes first, so that its manifest names
+the commit before `SIGNOFF_RECORD=--record` writes the sign-off figures into
+runs/signoff.csv. A run takes about four hours and runs outside CI.
 
 ## Hand-off views
 
 `make handoff` builds the hand-off views into build/handoff/ from the final databases
-(the tile's routed database and the top's ECO database) and reads each back with
-`make handoff-check`. MANIFEST.tsv there lists every file with the commit and the
-database that made it. The integration notes (doc/integration.rst) describe each view.
+(the ECO variant of each level) and reads each back with `make handoff-check`.
+MANIFEST.tsv there lists every file with the commit and the database that made it. The
+constraints are plain SDC, one file for each level and mode, generated from the final
+database by scripts/handoff/write_sdc.tcl. The check refuses any command outside SDC 2.1
+in them and times each level in each mode at SS and FF from them and from constraints/,
+and it compares every kit cell in both GDS files with the kit's GDS.
+`make handoff-check-spoiled`, `make handoff-check-sdc-spoiled` and
+`make handoff-check-gds-spoiled` show the check failing on spoiled copies. The
+integration notes (doc/integration.rst) describe each view.
 
 ## Tools
 
