@@ -233,4 +233,5 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
        the top can't repair the strip nets, which it keeps untouched.
      - Each probe strip buffer is an ``HB4xp67_ASAP7_75t_L``, which takes about 27 ps at
        FF. The plan's port budgets give the margin that this leaves (run ``strip_hold``).
-     - ``make flat-timing`` in the release run ``release_1_0``
+     - ``make flat-timing`` in the release run ``release_1_1``, with +16.1 ps of hold at
+       FF at the probe pins

@@ -261,7 +261,9 @@ tree.
 The SRAM clock pins are taken off the tree before it is built, since the builder put them
 on the macro tree with the tile pins, which clocked the SRAMs 150 ps before their
 registers. Afterwards each pin gets a BUFx12 of its own beside it, driven from the
-nearest leaf of the register tree. The trees of run ``top_route_mesh`` are these.
+nearest leaf of the tree below its delay line's clock gate. The trees of run
+``release_1_1`` are these. Neither ECO stage adds or moves a clock cell, and the tile's
+trees are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -284,27 +286,29 @@ nearest leaf of the register tree. The trees of run ``top_route_mesh`` are these
      - 2 to 3, then 2
    * - top
      - ``trace_clk`` registers
-     - 1,569 flops, and the 16 SRAM clock pins after the tree
-     - 176, behind 3 delay buffers, and 16 at the SRAM pins
+     - 1,569 flops
+     - 176, behind 3 delay buffers
      - 6 to 7
    * - top
      - ``trace_clk`` tile pins and delay-line gates
-     - 8 tile clock pins, 8 gates, 1,024 flops below the gates
-     - 7, and 17 below each gate (136), 13 delay buffers
-     - 3, then 2
+     - 8 tile clock pins, 8 gates, 1,024 flops and the 16 SRAM clock pins below the
+       gates
+     - 7, then 17 below each gate and 25 below that of tile 7 (144), 16 at the SRAM
+       pins, 13 delay buffers
+     - 3, then 2 (3 below the gate of tile 7)
    * - top
      - ``fabric_clk``
      - 359 flops
-     - 36
+     - 35
      - 2 to 3
 
-In all the tile has 427 BUFx12 on ``trace_clk`` and 265 dummy loads. The top has 351 on
-``trace_clk`` with 246 dummy loads, and 36 on ``fabric_clk`` with 29. The long wire from
+In all the tile has 427 BUFx12 on ``trace_clk`` and 265 dummy loads. The top has 359 on
+``trace_clk`` with 232 dummy loads, and 35 on ``fabric_clk`` with 26. The long wire from
 the ``trace_clk`` port was repaired with two more buffers (``BUFx6f_ASAP7_75t_SL`` and
 ``BUFx12f_ASAP7_75t_SL``) ahead of both trees.
 
 The latencies below are the mean of early and late arrival at each clock pin, in ps, as
-the level checks of run ``top_route_mesh`` read them. Shift mode gives the same figures.
+the level checks of run ``release_1_1`` read them. Shift mode gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -314,28 +318,29 @@ the level checks of run ``top_route_mesh`` read them. Shift mode gives the same 
      - TT
      - FF
    * - Tile, ``trace_clk``, 3,316 registers
-     - 201.2 to 221.1, mean 212.0, skew 19.9
-     - 147.0 to 165.3, mean 154.9, skew 18.3
-     - 115.4 to 135.4, mean 123.0, skew 20.0
+     - 201.1 to 221.7, mean 212.1, skew 20.7
+     - 147.0 to 165.7, mean 155.0, skew 18.7
+     - 115.4 to 135.9, mean 123.1, skew 20.5
    * - Top, ``trace_clk``, 2,593 registers
-     - 382.5 to 425.1, mean 399.0, skew 42.5
-     - 288.5 to 320.6, mean 300.7, skew 32.1
-     - 234.8 to 262.6, mean 245.5, skew 27.8
+     - 391.0 to 431.8, mean 404.6, skew 40.8
+     - 291.7 to 325.9, mean 304.8, skew 34.2
+     - 235.8 to 267.3, mean 248.9, skew 31.5
    * - Top, 8 tile clock pins
-     - 216.4 to 222.0
-     - 168.9 to 173.7
-     - 141.9 to 146.4
+     - 216.9 to 224.7
+     - 168.7 to 174.7
+     - 141.8 to 147.3
    * - Top, 16 SRAM clock pins
-     - 436.0 to 471.3
-     - 326.3 to 355.4
-     - 264.2 to 290.5
+     - 435.9 to 478.0
+     - 325.7 to 360.9
+     - 263.3 to 295.5
    * - Top, ``fabric_clk``, 359 registers
-     - 125.5 to 131.7, mean 128.7, skew 6.2
-     - 91.8 to 96.9, mean 94.5, skew 5.1
-     - 72.5 to 77.3, mean 75.0, skew 4.8
+     - 123.3 to 128.4, mean 125.7, skew 5.1
+     - 89.9 to 94.9, mean 92.4, skew 5.0
+     - 70.8 to 76.1, mean 73.4, skew 5.3
 
 The margins that follow from the trees are derived below at SS, from the two tables
-above and the tile's slow Liberty view.
+above and the tile's slow Liberty view. The last two rows are sign-off's. Every figure is
+of run ``release_1_1``.
 
 .. list-table::
    :header-rows: 1
@@ -344,36 +349,38 @@ above and the tile's slow Liberty view.
      - Built
      - Derivation
    * - Tile clock pins against the view
-     - 177.0 to 182.6 ps before the top's mean
-     - The view puts 171.6 to 199.5 ps (rising edge) between the tile's clock pin and
-       its flops, so in the view the tile's flops fall inside the top's register range.
+     - 179.9 to 187.7 ps before the top's mean
+     - The view puts 171.4 to 200.0 ps (rising edge) between the tile's clock pin and
+       its flops, so in the view the tile's flops fall at 388 to 425 ps, within 3 ps of
+       the top's register range.
    * - Tile flops in the flat design
-     - about 418 to 443 ps, 19 to 44 ps after the top's mean
+     - about 418 to 446 ps, 13 to 42 ps after the top's mean
      - Pin latency plus the tile's own tree. The view carries neither the derates nor
        the slew at the clock pin, and the tile's tree is 20 to 30 ps slower than the
        view says. The probe ports are timed from the top's mean, and flat timing sees the
        difference at the probe inputs (Port budgets).
    * - SRAM clock pins
-     - 37 to 72 ps after the top's mean
+     - 31 to 73 ps after the top's mean
      - A late SRAM clock makes hold harder on the SRAM inputs. Hold repair gives their
        clock pins 28 ps of hold uncertainty, the clock's 8 ps and 20 ps for the
        difference between estimated and routed wires into the inputs, and then sets the
        8 ps back.
    * - Clock cost of a register pair
-     - tile 19.9 + 22.1 ps, top 42.5 + 42.5 ps
+     - tile 20.7 + 22.2 ps, top 40.8 + 43.2 ps
      - Spread of the tree plus the 5% early and late derates on the clock paths the two
        registers do not share, at most 10% of the largest latency. The budget set 30 ps
        for this. Sign-off's setup slack contains both, and is the margin left (Estimates).
    * - Port register skew
-     - tile 12.3 ps, top 17.1 ps on ``trace_clk`` and 3.2 ps on ``fabric_clk``
+     - tile 12.8 ps, top 15.0 ps on ``trace_clk`` and 2.7 ps on ``fabric_clk``
      - Worst corner of each, against sign-off's 50 ps (200 ps on ``fabric_clk``). The
        sign-off settings give no limit on the skew of the whole tree.
    * - Clock pin slew at TT
-     - tile 18.8 ps, top 40.0 ps
+     - tile 18.8 ps, top 34.4 ps
      - Against sign-off's 60 ps
 
 Hold is signed off with 8 ps of uncertainty on both clocks, and the flow repairs hold to
-10 ps beyond that.
+10 ps beyond that. The ECO stage of each level repairs it again on the routed database,
+to 20 ps in the tile and 16 ps at the top.
 
 Resets
 ------
@@ -471,7 +478,7 @@ Sizes as built
 
 The top's outline follows from the tile's LEF. Widths are rounded to 0.432 um, where the
 sites (0.054 um) and the M5 tracks (0.048 um) line up, and heights to whole rows of
-0.27 um. The table sets the built figures of run ``top_route_mesh`` against the plan.
+0.27 um. The table sets the built figures of run ``release_1_1`` against the plan.
 Positions are the lower left corner in um, with tile index ``t`` counted 0 to 3 in each
 row.
 
@@ -488,10 +495,10 @@ row.
      - Core 73.926 x 86.940 um, 322 rows, inset 1.08 um on every side
    * - Tile utilization
      - 52%
-     - 54.45%
-     - 3,499.5 um² of standard cells in 6,427.1 um² of core, taps, fill and decap not
+     - 56.93%
+     - 3,658.7 um² of standard cells in 6,427.1 um² of core, taps, fill and decap not
        counted. The core was sized for 52.0% of the synthesized netlist, and repair and
-       hold buffers added the rest.
+       hold buffers added the rest, 159 um² of them in the ECO stage's hold repair.
    * - Tile pitch
      - 95 um
      - 85.968 um
@@ -561,10 +568,11 @@ middle of the inner edge of each tile. The control units (``pcn_ahb_slave``,
 ``pcn_regs``, ``pcn_pwr_ctrl``) and the clock entry sit at the west end.
 The 513 output pins are spread along the east edge. The output registers of
 ``pcn_lane_out`` are left to the timing-driven placer, which puts each tile's 64
-registers near its delay line, between x = 108 and 360 um. A fence that held them within
-6 um of the east edge (run ``top_lane_fence``) gave a more even clock-to-output across
-the bus, but cost 34 ps of setup at placement, and the lane ports meet their budget with
-208 ps to spare without it. Port skew is within its limit either way.
+registers near its delay line, between x = 88 and 371 um in run ``release_1_1``. A
+fence that held them within 6 um of the east edge (run ``top_lane_fence``) gave a more
+even clock-to-output across the bus, but cost 34 ps of setup at placement, and the lane
+ports meet their budget with 141.8 ps to spare without it (``release_1_1``). Port skew
+is within its limit either way.
 
 The spine holds about 6,900 cells and the eight macros, some 3,000 um² in 41,000 um².
 This low density leaves room for the lane repeaters and for hold buffers.
@@ -775,7 +783,7 @@ on M4 and M6, and the router may also use the free M7 tracks.
 The signal layers are M1 to M6 in the tile and M1 to M7 at the top. M8 and M9 carry power
 only.
 
-The straps as built in run ``top_route_mesh`` are listed below. Except on M1, M2 and M9,
+The straps as built in run ``release_1_1`` are listed below. Except on M1, M2 and M9,
 an entry is a supply strap and a VSS strap side by side, with the gap between them, and
 the pair repeats at the pitch given. The VDD area of the top is the spine, the end
 columns and the channels.
@@ -873,10 +881,10 @@ The macro abstract carries no power, and each macro is counted at the specificat
 4 mW. The drop is first analysed at the floorplan with the bumps as sources, before
 routing.
 
-On the routed top of the release run ``release_1_0`` the analysis takes each tile at 1.25
-times its sign-off peak (20.23 mW) and each SRAM at 5 mW. Each bump feeds the M9 straps of
+On the routed top of the release run ``release_1_1`` the analysis takes each tile at 1.25
+times its sign-off peak (20.59 mW) and each SRAM at 5 mW. Each bump feeds the M9 straps of
 its net under its pad, at the points counted below. The tile's own drop from its M6 pins
-is added to the top's on each rail (runs/ir_final.rst).
+is added to the top's on each rail (run record Static IR drop of both levels).
 
 .. list-table::
    :header-rows: 1
@@ -891,24 +899,24 @@ is added to the top's on each rail (runs/ir_final.rst).
    * - VDD
      - 8
      - 160
-     - 54.11
-     - 7.97 mV, 1.14%
-     - 1.36%
-     - Clock buffer just east of the north SRAM of tile 2 (250.6, 176.3)
+     - 56.47
+     - 7.54 mV, 1.08%
+     - 1.42%
+     - Clock buffer just east of the north SRAM of tile 2 (250.6, 173.6)
    * - VDD_PRB
      - 16
      - 328
-     - 169.57
-     - 5.14 mV, 0.73%
-     - 1.77%
+     - 172.50
+     - 5.23 mV, 0.75%
+     - 1.75%
      - Supply pin of ``u_tile_5`` (144.3, 50.6)
    * - VSS
      - 24
      - 520
-     - 223.68
-     - 6.97 mV, 1.00%
-     - 1.50%
-     - Clock gate buffer of delay line 2, beside the north SRAM of tile 2 (250.6, 176.6)
+     - 228.97
+     - 8.60 mV, 1.23%
+     - 1.27%
+     - Clock gate buffer of delay line 6, beside the south SRAM of tile 6 (250.6, 105.3)
 
 Test
 ----
@@ -971,29 +979,29 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
      - Run
    * - Placed cells a tile
      - 26,000
-     - 25,492 at K = 7, 27,934 routed
-     - ``tile_k7_lvt_rvt``, ``top_route_mesh``
+     - 25,492 at K = 7, 29,493 routed
+     - ``tile_k7_lvt_rvt``, ``release_1_1``
    * - Tile size at 52%
      - 85 x 100 um
      - 76.1 x 89.1 um
      - ``tile_k7_lvt_rvt``
    * - Top cells
      - about 15,100 (below)
-     - 22,353 and 5,302 taps placed, 24,948 routed, of which 8,192 strip buffers
-     - ``top_trial_place``, ``release_1_0``
+     - 22,353 and 5,302 taps placed, 25,771 routed, of which 8,192 strip buffers
+     - ``top_trial_place``, ``release_1_1``
    * - Cells of the whole design
      - about 219,000 (specification), 226,000 placed before the clock trees (below)
-     - 248,420 routed, 24,948 at the top and 27,934 in each tile, taps, fill and decap
+     - 261,715 routed, 25,771 at the top and 29,493 in each tile, taps, fill and decap
        not counted
-     - ``release_1_0``
+     - ``release_1_1``
    * - Lane repeaters
      - about 800
      - not measured
      -
    * - SLVT share
      - at most 25% at each level
-     - tile 0% (10,463 LVT, 17,471 RVT), top 3.88% (969 of 24,948)
-     - ``release_1_0``
+     - tile 0% (10,463 LVT, 19,030 RVT), top 3.77% (972 of 25,771)
+     - ``release_1_1``
    * - Die size
      - 410 x 312 um
      - 374.5 x 290.8 um, fixed at RTL freeze
@@ -1001,54 +1009,58 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
    * - Channels between tiles
      - 10 um, at most 12 um
      - 9.882 um
-     - ``top_route_mesh``
+     - ``release_1_1``
    * - Scan flop clock-to-output and setup
      - 140 ps
      - not measured separately, and covered by the tile's setup slack (below)
-     - ``top_route_mesh``
+     - ``release_1_1``
    * - OCV on the non-common clock paths
      - 30 ps
-     - Tree spread at SS of 19.9 ps in the tile and 42.5 ps on the top's ``trace_clk``,
-       and derates on the unshared clock paths of at most 22.1 and 42.5 ps (Trees as
+     - Tree spread at SS of 20.7 ps in the tile and 40.8 ps on the top's ``trace_clk``,
+       and derates on the unshared clock paths of at most 22.2 and 43.2 ps (Trees as
        built)
-     - ``top_route_mesh``
+     - ``release_1_1``
    * - Setup at SS and hold at FF, signed off
      - 0 or more, with 30 ps and 8 ps of uncertainty
-     - tile +47.4 and +5.5 ps, top +137.7 and +6.7 ps. Flat timing across both levels
-       reads +23.0 and +4.2 ps, and +20.7 ps of hold at the probe pins (Port budgets).
-     - ``release_1_0``
+     - tile +48.1 and +16.1 ps, top +134.6 and +14.3 ps. Flat timing across both levels
+       reads +14.3 ps of hold, and +16.1 ps at the probe pins (Port budgets). It misses
+       setup at SS in func mode by up to 20.4 ps on three scan input paths into the
+       tiles, the worst from ``scan_in[29]`` into ``scan_in[1]`` of tile 7, where the
+       tile's ECO put a hold buffer.
+     - ``release_1_1``
    * - Longest wire stage
      - 380 um, 320 ps
      - +193 ps of setup slack with ideal clocks. As built the output registers sit by
-       their delay lines, and the longest run is from those of tile 0 (x = 112 um) to
-       the east edge, about 262 um. It meets the 400 ps output delay with +207.9 ps at
-       SS, and the output registers' inputs have +301 ps or more.
-     - ``top_trial_place``, ``top_route_mesh``
+       their delay lines, and the longest runs are from those of tiles 0 and 4
+       (x = 88 to 106 um) to the east edge, about 270 to 290 um. The worst lane
+       (``trace_lane[38]``, from tile 0) meets the 400 ps output delay with +141.8 ps
+       at SS, and the output registers' data inputs have +286 ps or more.
+     - ``top_trial_place``, ``release_1_1``
    * - Tile power at peak
      - 12.8 mW (16 mW at 1.25 times peak)
-     - 16.18 mW at the typical corner, over the workload's toggle phase
-     - ``top_route_mesh``
+     - 16.47 mW at the typical corner, over the workload's toggle phase
+     - ``release_1_1``
    * - Top power on VDD
      - 50 mW at 1.25 times peak, macros included
-     - 232.1 mW at peak in all, of which sign-off counts 206.1 mW in the tiles and
-       macros and 26.0 mW in the top's own cells
-     - ``release_1_0``
+     - 234.7 mW at peak in all, of which sign-off counts 208.4 mW in the tiles and
+       macros and 26.3 mW in the top's own cells
+     - ``release_1_1``
    * - Load at 1.25 times peak
      - VDD_PRB 128 mW, VDD 50 mW
-     - VDD_PRB 169.57 mW (161.8 mW in the tiles, 7.8 mW in the probe strips), VDD
-       54.11 mW (40 mW in the SRAMs, 14.1 mW in the top's cells)
-     - ``release_1_0``
+     - VDD_PRB 172.50 mW (164.7 mW in the tiles, 7.8 mW in the probe strips), VDD
+       56.47 mW (40 mW in the SRAMs, 16.5 mW in the top's cells)
+     - ``release_1_1``
    * - Static drop
      - top 2.5% on each rail at 1.25 times peak, tile 0.4% at peak
-     - at 1.25 times peak, top VDD 1.14%, VDD_PRB 0.73%, VSS 1.00% (IR budget), tile
-       0.21% on its VDD and 0.20% on VSS, summed VDD_PRB 0.94% and VSS 1.19%. At peak,
-       sign-off reads the top at 1.92% and the tile at 0.28%.
-     - ``release_1_0``
+     - at 1.25 times peak, top VDD 1.08%, VDD_PRB 0.75%, VSS 1.23% (IR budget), tile
+       0.21% on its VDD and 0.20% on VSS, summed VDD_PRB 0.96% and VSS 1.42%. At peak,
+       sign-off reads the top at 1.73% (on VSS) and the tile at 0.29%.
+     - ``release_1_1``
    * - Macro power and timing
      - 4 mW, typical timing
-     - 5.59 mW at peak in sign-off's power, from the macro's Liberty. Timing stays an
-       estimate.
-     - ``release_1_0``
+     - 5.56 to 5.58 mW at peak in sign-off's power, from the macro's Liberty. Timing
+       stays an estimate.
+     - ``release_1_1``
 
 The cells of the top come to about 15,100 in all:
 
