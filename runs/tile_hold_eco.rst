@@ -91,4 +91,6 @@ Not checked here
 ----------------
 
 Flat timing and the top were not run on this database. They are part of the release
-run.
+run, in which flat setup at SS fell from +23.0 to -20.4 ps on paths through the delay
+cells that this stage puts behind the tile's scan inputs, which the top drives with a
+slow slew (release_1_1.rst).
