@@ -578,7 +578,7 @@ Hand-off views
 ``make handoff`` writes the views of both levels from their routed databases to
 ``build/handoff`` and checks them. It never starts the flows, and it stops if a database
 is missing. ``HANDOFF_TILE_VARIANT`` and ``HANDOFF_TOP_VARIANT`` choose the flow variant
-of each level (``base`` by default).
+of each level (``eco``, the final database, by default).
 
 .. list-table::
    :header-rows: 1

@@ -20,13 +20,13 @@ HANDOFF_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(HANDOFF_SRAM).lib
 HANDOFF_SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/$(HANDOFF_SRAM).lef
 
 # DATABASES
-# Sign-off can point the top at another flow variant (for example eco).
-HANDOFF_TILE_VARIANT ?= base
+# The final database of each level is its ECO variant.
+HANDOFF_TILE_VARIANT ?= eco
 HANDOFF_TILE_RESULTS ?= $(HANDOFF_ROOT)/build/pcn_tile/results/asap7/pcn_tile/$(HANDOFF_TILE_VARIANT)
 HANDOFF_TILE_DB ?= $(HANDOFF_TILE_RESULTS)/6_final.odb
 HANDOFF_TILE_GDS ?= $(HANDOFF_TILE_RESULTS)/6_final.gds
 
-HANDOFF_TOP_VARIANT ?= base
+HANDOFF_TOP_VARIANT ?= eco
 HANDOFF_TOP_RESULTS ?= $(HANDOFF_ROOT)/build/pcn_top/results/asap7/pcn_top/$(HANDOFF_TOP_VARIANT)
 HANDOFF_TOP_DB ?= $(HANDOFF_TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_RESULTS)/6_final.gds

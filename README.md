@@ -27,8 +27,9 @@ empty build folder.
 Release 1.1 repairs hold on the routed tile in an ECO stage, keeps at least 14 ps of hold
 at FF in the tile, the top and flat timing, hands off plain SDC, and merges the top's GDS
 with every kit cell defined once. Its flat timing miss is listed under Status and in
-signoff/pending. Later commits change documents, run records and an option of the IR
-script that is off by default, and no input of `make signoff`.
+signoff/pending. Later commits change documents, run records, an option of the IR script
+that is off by default and the default flow variant of a lone `make handoff`, which
+`make signoff` sets itself, so they change no result of `make signoff`.
 
 ## Targets and results
 
