@@ -95,8 +95,9 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
      - Two bump rows over the spine (eight VDD bumps), each macro beside a VDD bump, VDD
        held to 2.0% at peak.
      - IR analysis at 1.25 times peak with the bumps as sources (``make ir-report``) and
-       sign-off's ir on ``release_1_0``: VDD 1.14% at 1.25 times peak and 1.92% of the
-       top at peak. The flow's first grid missed it (5.3 to 7.2%, runs/top_grid.rst).
+       sign-off's ir on ``release_1_1``: VDD 1.08% at 1.25 times peak, and 1.68% on VDD
+       and 1.73% on VSS of the top at peak. The flow's first grid missed it (5.3 to 7.2%,
+       runs/top_grid.rst).
    * - DR-11
      - serious
      - A split of 1.6% top and 0.8% tile left the top short, since bumps to tile pins
@@ -104,7 +105,8 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
      - 2.0% top and 0.4% tile. Fine M6 bands between the tile straps, and each bump
        feeding the mesh over its pad width.
      - IR analysis at both levels (the tile's sign-off ir, ``make ir-report`` at the
-       top), then sign-off's ir, on ``top_route_mesh``
+       top), then sign-off's ir, on ``release_1_1`` (tile 0.29% at peak, sums of 1.08%,
+       0.96% and 1.42% at 1.25 times peak)
    * - DR-12
      - minor
      - A lane over three tiles ran 370 um of M6 without a repeater, about 490 ps of slew
@@ -186,8 +188,8 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
      - Sign-off judges the tile's ir over the workload's toggle phase, which is the peak
        load, and the tile's M6 strap pairs are centred on the core so that its top rows
        get a VDD strap. The split stays 2.5% and 0.5% at 1.25 times peak.
-     - the tile's sign-off ir at peak load (0.28%) and ``make ir-report`` on
-       ``top_route_mesh``
+     - the tile's sign-off ir at peak load (0.29%, 16.47 mW) and ``make ir-report`` on
+       ``release_1_1`` (tile 0.21% on VDD at 1.25 times peak)
    * - DR-22
      - moderate
      - The top's sign-off feed points (``pcn_top.sources.toml``) were written from the
@@ -197,7 +199,7 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
        on the trial run's placement.
      - The points are written again (``make ir-sources``) from a database with the new
        grid, in the same change as the grid.
-     - sign-off grid and ir on ``top_route_mesh``
+     - sign-off grid and ir on ``release_1_1``, fed at the 160, 328 and 520 points
    * - DR-23
      - moderate
      - The plan places each north macro MY just west of its tile's lane pins, beside the
@@ -213,7 +215,8 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
        line's registers and put a strap over its pin column. The north macros' 1.44 to
        1.56% is inside the top's 2.5% share, and DR-10's macro beside a VDD bump holds
        for the south row only.
-     - ``make ir-report`` on ``release_1_0`` (VDD 1.14% at 1.25 times peak)
+     - ``make ir-report`` on ``release_1_1`` (VDD 1.08% at 1.25 times peak), and
+       sign-off's ir, whose worst VDD point is the SRAM of delay line 1 (1.68% at peak)
    * - DR-24
      - minor
      - The plan gives each tile a band of 16 tracks in every 48 M6 tracks (3.072 um), and
@@ -222,7 +225,8 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
        M6, but the plan's figures give 29 bands.
      - The plan now states the built bands, 1.92 um wide at a 5.76 um pitch midway between
        the strap pairs, 15 to a tile.
-     - tile view check (bands read from the tile database) on ``top_route_mesh``
+     - tile view check (bands read from the tile database) on ``release_1_1``, in the
+       tile flow and again on the hand-off views
    * - DR-25
      - serious
      - The plan closes the tile's probe hold for 8 ps after the top's clock reference, the
@@ -235,3 +239,15 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
        FF. The plan's port budgets give the margin that this leaves (run ``strip_hold``).
      - ``make flat-timing`` in the release run ``release_1_1``, with +16.1 ps of hold at
        FF at the probe pins
+   * - DR-26
+     - serious
+     - The tile's Liberty view sets no slew limit on its inputs, so neither the top's
+       repair nor sign-off sees the slew of the nets into the tile pins. The top drives 13
+       tile ``scan_in`` pins with more than 320 ps at SS (up to 641 ps), where the view
+       reads the path into the tile about 157 ps faster than the tile's netlist. With the
+       tile's hold ECO adding a delay cell behind each scan input, flat timing misses
+       setup at SS in ``func`` by 20.4 ps.
+     - Open. A slew limit that covers the tile pins, in the top's SDC or in the tile's
+       view, so that the top buffers these nets. Listed in signoff/pending.
+     - ``make flat-timing`` in the release run ``release_1_1`` (setup -20.4 ps at SS),
+       which shows the miss; no run covers the fix yet

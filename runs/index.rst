@@ -198,6 +198,17 @@ and DRC are counted only after routing.
      - 0
      - 24,948 cells, 54.9%, 3.88% SLVT, IR 1.92% at peak
      - release_1_0.rst, ir_final.rst, clamp_sim.rst
+   * - ``release_1_0_rebuild``
+     - both levels, ``make signoff`` of commit ``6b7c3e5`` from an empty build folder
+     - both sign-offs (SIGNOFF PASS), then stopped by hand before the own checks
+     - +137.7
+     - 0
+     - +6.7 (tile +5.5)
+     - 0
+     - 0
+     - the tile's databases bit for bit as in ``release_1_0``; the databases of the IR
+       reconciliation and of the tile hold ECO
+     - ir_final.rst, tile_hold_eco.rst
    * - ``tile_hold_eco``
      - tile, hold repaired on the routed database with a 20 ps margin
      - GDS, sign-off timing only

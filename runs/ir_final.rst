@@ -195,7 +195,8 @@ it to power/instances.tsv. It then adds a fixed figure to every instance of a ma
 run. Each ``fakeregfile_64x64`` gets the 4 mW of ``macro_mw`` in the top's limits
 (section ``[power]``) on top of its own Liberty power. These sums make up
 ``macro_power_mw``, and the solver takes them as the load of each instance. The lines
-below are from the top's sign-off run on the ``release_1_0`` databases.
+below are from the top's sign-off run on the ``release_1_0`` databases, rebuilt in run
+``release_1_0_rebuild``.
 
 .. code-block:: text
 
@@ -230,9 +231,9 @@ specification gives 4 mW.
 Steps
 ~~~~~
 
-We ran ``make ir-report`` on the databases and SPEF of ``release_1_0`` (the top's ECO
-variant and the tile's base variant) and moved its inputs toward sign-off's one at a
-time. Each row keeps the changes above it. ``IR_INST_POWER`` names a sign-off run's
+We ran ``make ir-report`` on the databases and SPEF of ``release_1_0_rebuild``, which
+reproduces ``release_1_0`` (the top's ECO variant and the tile's base variant), and
+moved its inputs toward sign-off's one at a time. Each row keeps the changes above it. ``IR_INST_POWER`` names a sign-off run's
 power/instances.tsv, whose power then replaces the timer's for the top's standard cells.
 The tile's load needs no step, because the analysis already takes the tile's sign-off
 peak of 16.18 mW, which is what sign-off counts. Every row is fed at the 1,008 feed

@@ -34,6 +34,10 @@ Changes against ``release_1_0``
 Sign-off
 --------
 
+runs/release_1_1.png, drawn by flow/pcn_top/layout_image.py, is the top's final
+database, and runs/tile_eco.png, drawn by flow/common/layout_png.py, the tile's ECO
+database, which is the same bit for bit as that of run ``tile_hold_eco``.
+
 .. code-block:: text
 
    SIGNOFF PASS pcn_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
