@@ -66,14 +66,19 @@ foreach inst [$block getInsts] {
 }
 
 # INSTANCE POWER
-# Standard cells take the timer's power at peak activity, the tiles their own
-# run's peak and the macros the specification's figure, each times the load
-# scale. Unplaced cells carry no current, so they are counted apart.
-# IR_INST_POWER, if given, is the power/instances.tsv of a sign-off run, and
-# the standard cells then take its workload power in place of the timer's.
+# Standard cells take their power under the workload from a sign-off run's
+# power/instances.tsv, the tiles their own run's peak and the macros the
+# specification's figure, each times the load scale. IR_POWER=timer takes the
+# timer's power at the assumed peak activity instead, which is only for
+# comparison. Unplaced cells carry no current, so they are counted apart.
+set cell_power [expr {[info exists ::env(IR_POWER)] ? $::env(IR_POWER) : "workload"}]
 set listed {}
-if {[info exists ::env(IR_INST_POWER)] && $::env(IR_INST_POWER) ne ""} {
-    set stream [open $::env(IR_INST_POWER)]
+if {$cell_power eq "workload"} {
+    set power_file [expr {[info exists ::env(IR_INST_POWER)] ? $::env(IR_INST_POWER) : ""}]
+    if {$power_file eq "" || ![file readable $power_file]} {
+        utl::error FLW 984 "No workload power: '$power_file' cannot be read. Run sign-off first, or set IR_POWER=timer."
+    }
+    set stream [open $power_file]
     gets $stream
     while {[gets $stream line] >= 0} {
         lassign [split $line \t] name cell internal switching leakage total
@@ -81,8 +86,10 @@ if {[info exists ::env(IR_INST_POWER)] && $::env(IR_INST_POWER) ne ""} {
     }
     close $stream
     if {![dict size $listed]} {
-        utl::error FLW 979 "$::env(IR_INST_POWER) lists no instance."
+        utl::error FLW 979 "$power_file lists no instance."
     }
+} elseif {$cell_power ne "timer"} {
+    utl::error FLW 985 "IR_POWER is workload or timer, not $cell_power."
 }
 
 set watts {}
@@ -101,10 +108,10 @@ foreach inst [$block getInsts] {
         set power [expr {$ram_mw / 1e3}]
     } elseif {$sta_inst eq "NULL" || [$sta_inst liberty_cell] eq "NULL"} {
         continue
-    } elseif {[dict size $listed]} {
+    } elseif {$cell_power eq "workload"} {
         set name [string map {\\ {}} [$inst getName]]
         if {![dict exists $listed $name]} {
-            utl::error FLW 979 "$name is not listed in $::env(IR_INST_POWER)."
+            utl::error FLW 979 "$name is not listed in $power_file."
         }
         set power [expr {[dict get $listed $name] * $load_scale}]
     } else {
@@ -477,9 +484,7 @@ puts $notes "load_scale\t$load_scale"
 puts $notes [format "tile_mw\t%.3f" $tile_mw]
 puts $notes [format "ram_mw\t%.3f" $ram_mw]
 puts $notes "wires\t$wires"
-if {[dict size $listed]} {
-    puts $notes "cell_power\t$::env(IR_INST_POWER)"
-}
+puts $notes "cell_power\t[expr {$cell_power eq "workload" ? "workload $power_file" : "timer"}]"
 set die [$block getDieArea]
 puts $notes "die_um\t[join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [expr {double($value) / $units}]}] ,]"
 puts $notes "unplaced_instances\t$unplaced"

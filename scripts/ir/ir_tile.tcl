@@ -37,12 +37,32 @@ set_power_activity -input -activity 0.1
 set_power_activity -input_ports [get_ports probe*] -density 1.0 -duty 0.5
 
 # INSTANCE POWER
-# The timer's power at peak activity only sets how the load is spread. The
-# total is the sign-off run's peak times the load scale, since the sign-off
-# figure comes from the simulated workload and the timer's does not.
+# Each cell takes its power under the workload from the tile's sign-off run
+# (power/instances.tsv) times the load scale. IR_POWER=timer spreads the
+# sign-off peak over the cells by the timer's power at the assumed activity
+# instead, for comparison only. That spread scales the probe capture rows
+# down with the rest of the logic, and it understates the drop beside them.
 # The solver adds a power set here to the timer's own, so each instance is
-# given the difference (negative where the timer reads more than the share).
-set watts {}
+# given the difference.
+set cell_power [expr {[info exists ::env(IR_POWER)] ? $::env(IR_POWER) : "workload"}]
+set listed {}
+if {$cell_power eq "workload"} {
+    set power_file [expr {[info exists ::env(IR_TILE_POWER)] ? $::env(IR_TILE_POWER) : ""}]
+    if {$power_file eq "" || ![file readable $power_file]} {
+        utl::error FLW 986 "No workload power of the tile: '$power_file' cannot be read. Run sign-off first, or set IR_POWER=timer."
+    }
+    set stream [open $power_file]
+    gets $stream
+    while {[gets $stream line] >= 0} {
+        lassign [split $line \t] name cell internal switching leakage total
+        dict set listed $name $total
+    }
+    close $stream
+} elseif {$cell_power ne "timer"} {
+    utl::error FLW 987 "IR_POWER is workload or timer, not $cell_power."
+}
+
+set own_watts {}
 set timer_total 0.0
 foreach inst [$block getInsts] {
     set sta_inst [sta::find_instance [$inst getName]]
@@ -50,16 +70,36 @@ foreach inst [$block getInsts] {
         continue
     }
     set power [lindex [sta::instance_power $sta_inst [sta::cmd_scene]] 3]
-    dict set watts [$inst getName] $power
+    dict set own_watts [$inst getName] $power
     set timer_total [expr {$timer_total + $power}]
 }
 if {$timer_total <= 0.0} {
     utl::error FLW 980 "The timer gives the tile no power."
 }
+
+set watts {}
 set spread [expr {$tile_mw / 1e3 / $timer_total}]
+dict for {name own} $own_watts {
+    if {$cell_power eq "timer"} {
+        dict set watts $name [expr {$own * $spread}]
+        continue
+    }
+    set listed_name [string map {\\ {}} $name]
+    if {![dict exists $listed $listed_name]} {
+        utl::error FLW 979 "$listed_name is not listed in $power_file."
+    }
+    dict set watts $name [expr {[dict get $listed $listed_name] * $load_scale}]
+}
+set load_mw [expr {1e3 * [tcl::mathop::+ {*}[dict values $watts]]}]
+
+# The listed power must add up to the peak that the top takes for each tile.
+if {abs($load_mw - $tile_mw) > 0.01 * $tile_mw} {
+    utl::error FLW 988 [format "The tile's cells take %.3f mW, against %.3f mW from its sign-off peak." $load_mw $tile_mw]
+}
 foreach inst [$block getInsts] {
     if {[dict exists $watts [$inst getName]]} {
-        psm::set_inst_power $inst [sta::cmd_scene] [expr {[dict get $watts [$inst getName]] * ($spread - 1.0)}]
+        psm::set_inst_power $inst [sta::cmd_scene] \
+            [expr {[dict get $watts [$inst getName]] - [dict get $own_watts [$inst getName]]}]
     }
 }
 
@@ -122,9 +162,10 @@ puts $notes "item\tvalue"
 puts $notes "database\t[file tail $::env(IR_DB)]"
 puts $notes "load_scale\t$load_scale"
 puts $notes [format "peak_mw\t%.3f" $::env(IR_TILE_MW)]
-puts $notes [format "load_mw\t%.3f" $tile_mw]
+puts $notes [format "load_mw\t%.3f" $load_mw]
 puts $notes [format "timer_mw\t%.3f" [expr {1e3 * $timer_total}]]
 puts $notes "instances\t[dict size $watts]"
+puts $notes "cell_power\t[expr {$cell_power eq "workload" ? "workload $power_file" : "timer"}]"
 puts $notes "wires\t$wires"
 set die [$block getDieArea]
 puts $notes "die_um\t[join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [expr {double($value) / $units}]}] ,]"

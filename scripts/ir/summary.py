@@ -181,6 +181,15 @@ def read_tile(folder, status):
 
 
 # REPORT
+def cell_power_text(loads, cells):
+    source = loads.get("cell_power", "-")
+    if source.startswith("workload "):
+        return f"Power of {cells}: under the workload, from {source.split(' ', 1)[1]}."
+    if source == "timer":
+        return f"Power of {cells}: the timer's at the assumed activity (IR_POWER=timer), for comparison only."
+    return f"Power of {cells}: not recorded."
+
+
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of both levels against the rail limit.")
     parser.add_argument("--out", required=True, help="folder of summary.txt")
@@ -209,6 +218,7 @@ def main():
             lines.append(f"Database {database}, loads at {loads.get('load_scale')} times peak: each tile "
                          f"{loads.get('tile_mw')} mW, each SRAM macro {loads.get('ram_mw')} mW, "
                          f"{loads.get('placed_mw')} mW in all. Wires: {loads.get('wires')}.")
+            lines.append(cell_power_text(loads, "the standard cells"))
             if loads.get("unplaced_instances", "0") != "0":
                 lines.append(f"{loads['unplaced_instances']} unplaced instances ({loads.get('unplaced_mw')} mW) "
                              "carry no current here.")
@@ -231,11 +241,15 @@ def main():
         if loads:
             origin = tile.folder / "source.txt"
             database = origin.read_text().strip() if origin.exists() else loads.get("database", "-")
+            spread = ""
+            if loads.get("cell_power", "timer") == "timer":
+                spread = f", spread by the timer's power at the assumed activity ({loads.get('timer_mw')} mW)"
             lines.append(f"Database {database}, load {loads.get('load_mw')} mW ({loads.get('load_scale')} "
-                         f"times the sign-off peak of {loads.get('peak_mw')} mW), spread over {loads.get('instances')} "
-                         f"instances by the timer's power at peak activity ({loads.get('timer_mw')} mW). "
+                         f"times the sign-off peak of {loads.get('peak_mw')} mW) over {loads.get('instances')} "
+                         f"instances{spread}. "
                          f"Wires: {loads.get('wires')}. Sources: " +
                          ("the supply pins." if loads.get("feed") == "pins" else f"{loads.get('feed')} (spoiled run)."))
+            lines.append(cell_power_text(loads, "the cells"))
         lines.append("")
         lines.append(f"{'rail':8s} {'tile net':8s} {'pins':>4s} {'load mW':>8s} {'drop mV':>8s} {'drop %':>7s} "
                      f"{'limit %':>7s}  verdict  worst at")
