@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. common eco_reroute.tcl]
 load_design ../base/6_final.odb ../base/6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -53,54 +54,12 @@ set_dont_use $delay_cells
 report_eco_timing repaired
 
 # PLACEMENT
-# Only new and resized cells may move, so everything else is locked for the
-# legaliser and given its own status back afterwards.
-set changed {}
-set status [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [$inst getMaster]} {
-        lappend changed $inst
-        continue
-    }
-    dict set status $name [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-}
-utl::info FLW 931 "[llength $changed] new or resized cells."
-
-detailed_placement
-dict for {name placement} $status {
-    [$block findInst $name] setPlacementStatus $placement
-}
+eco_legalise $masters
 source [file join [file dirname [info script]] connect_supplies.tcl]
 check_placement -verbose
 
 # ROUTING
-# With only the changed nets unrouted, detailed_route here routed every net
-# again over the old wires and crashed after its first pass (560,000
-# violations). With the other nets' guides removed it kept 105 M1 and M2
-# spacing violations on wires it could not touch. So every signal wire is
-# removed and all nets are routed again from their guides, as in the base run.
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
-    }
-}
-utl::info FLW 932 "Removed the wires of $unrouted nets."
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-    utl::error FLW 933 "The ECO left unrouted nets."
-}
-if {[file size $::env(REPORTS_DIR)/6_eco_route_drc.rpt] > 0} {
-    utl::error FLW 934 "The ECO left routing violations, see 6_eco_route_drc.rpt."
-}
+eco_reroute
 
 # FILL
 filler_placement $::env(FILL_CELLS)
