@@ -29,6 +29,11 @@ if {$pcn_port_drivers} {
 }
 set_load 4 [all_outputs]
 
+# SLEW AND LOAD LIMITS
+# The same limits as the top, which drives these ports.
+set_max_transition 320 [current_design]
+set_max_capacitance 92.16 [all_inputs]
+
 # PORT BUDGETS
 # The top gives the probe pins 450 ps, and its buffer strip within 10 um of the
 # tile adds up to 100 ps. cfg_*, trace_rst_n and the scan controls leave top
@@ -52,9 +57,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival trace_clk]
 
 set probe_inputs [get_ports {probe[*]}]
-set control_inputs [get_ports {trace_rst_n cfg_shift cfg_in cfg_update scan_en scan_mode}]
+set control_inputs [get_ports {trace_rst_n cfg_shift cfg_in cfg_update scan_mode}]
 set lane_outputs [get_ports {lane[*] cfg_out}]
 set scan_inputs [get_ports {scan_in[*]}]
+
+# Shift mode holds scan_en at the scan flops but leaves the port free, so that
+# the clock gates pass the clock in OpenSTA. The port then takes the scan budget.
+if {$pcn_mode eq "shift"} {
+    set scan_inputs [get_ports {scan_in[*] scan_en}]
+} else {
+    set control_inputs [get_ports {trace_rst_n cfg_shift cfg_in cfg_update scan_en scan_mode}]
+}
 set scan_outputs [get_ports {scan_out[*]}]
 
 set_input_delay {*}$outside -max $probe_input_max $probe_inputs

@@ -77,6 +77,14 @@ if {$pcn_port_drivers} {
 }
 set_load 4 [all_outputs]
 
+# SLEW AND LOAD LIMITS
+# The kit's slew limits sit on its own pins, so a long net that ends at a tile
+# pin was judged by nothing. The design takes the kit's 320 ps, the top of every
+# slew axis in the kit and in the tile views. Input ports take the load limit of
+# their BUFx2 driving cell.
+set_max_transition 320 [current_design]
+set_max_capacitance 92.16 [all_inputs]
+
 source /opt/signoff/sdc.tcl
 
 # TRACE PORTS

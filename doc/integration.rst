@@ -235,9 +235,14 @@ scan controls free. The Liberty views are written from it.
      - 120 ps, 300 ps
      - 8 ps
 
-``func`` holds ``scan_en`` and ``scan_mode`` at 0, and ``shift`` holds both at 1. Both
-levels derate cells and nets by 5% early and late, and the SRAM macro by 10%, because it
-has only a typical model.
+``func`` holds ``scan_en`` and ``scan_mode`` at 0. ``shift`` holds ``scan_mode`` at 1 at
+its port and ``scan_en`` at 1 on the SE pin of every scan flop, and at the top also on the
+``scan_en`` pins of the tile views. The SE pins of the clock gates are left free (Scan
+mode). Both levels derate cells and nets by 5% early and late, and the SRAM macro by 10%,
+because it has only a typical model.
+
+Both flow SDCs limit the slew of every net to 320 ps and the load on every input port to
+92.16 fF, which are derived in the Amberjack-PCN plan, section Slew and load limits.
 
 A port budget is the delay that the chip may spend outside the block. It counts from the
 mean arrival of the port's clock at the top's registers, which the SDC takes as its
@@ -324,7 +329,8 @@ The 8 ps minimum on the probes is the delay of a ``BUFx2_ASAP7_75t_L``, unloaded
 derated, which the driving cell model leaves out. The strip drives each probe pin from an
 ``HB4xp67_ASAP7_75t_L``, which takes about 27 ps there. The difference is hold margin for
 what the tile's Liberty view leaves out at the top, the derates of the tile's own clock and
-data paths and the slew at its clock pin. Flat timing found 17 ps of it at FF.
+data paths and the slew at its clock pin. In run ``release_1_1`` flat timing reads at
+least +16.1 ps of hold at FF at the probe pins.
 
 The hand-off carries the mode SDC of each level as plain SDC, ``sdc/LEVEL_func.sdc`` and
 ``sdc/LEVEL_shift.sdc``, and no flow SDC. ``scripts/handoff/write_sdc.tcl`` generates each
@@ -333,10 +339,14 @@ clock tree built and SS and FF loaded together, as the flow does, and writes wha
 timer holds with OpenSTA's ``write_sdc``. The first line names the script, the database
 and the mode file. The files use SDC 2.1 commands only, in ps and fF, with no Tcl
 variable, loop, proc or ``source``. They hold the clocks with their uncertainties and
-propagated latency, the derates, the case analysis, the driving cell and load of each
-port, and each exception with its endpoints named. Each port delay is a number against a
-``-reference_pin``, the clock pin of the register nearest the mean clock arrival at SS
-and FF.
+propagated latency, the derates, the case analysis, the slew and load limits, the
+driving cell and load of each port, and each exception with its endpoints named. Each
+port delay is a number against a ``-reference_pin``, the clock pin of the register
+nearest the mean clock arrival at SS and FF, with the registers behind the clock gates
+counted. The shift files list the ``scan_en`` case pin by pin, one ``set_case_analysis``
+line for each of the 3,316 scan flops of the tile and the 2,930 scan flops and eight tile
+pins of the top. Written from the databases of release 1.1, the tile's shift SDC is
+then about 0.8 MB and the top's 4.45 MB.
 
 The read-back check reads them with no proc defined and nothing sourced, and misses any
 command outside SDC 2.1. It times each level in each mode at SS and FF from the hand-off
@@ -344,8 +354,9 @@ SDC and from the mode file, on the hand-off netlist and SPEF, with both corners 
 session. In the release run ``release_1_1`` the two gave the same worst setup and hold
 at both corners (the check allows 0.5 ps) and the same unconstrained endpoints
 (``check_setup``): none in ``func``, 3,842 of the tile and 1,536 of the top in
-``shift``. Timed one corner to a session, as sign-off reads them, the mode file takes the
-register nearest that corner's mean instead. On the databases of release 1.0 the plain
+``shift``, where ``scan_en`` was still held at its port. Timed one corner to a session,
+as sign-off reads them, the mode file takes the register nearest that corner's mean
+instead. On the databases of release 1.0 the plain
 SDC then differed by at most 2.1 ps of worst slack, the tile's setup at SS in ``func``.
 ``make handoff-check-sdc-spoiled`` shows the check failing on a copy with one exception
 dropped and one ``source`` added.
@@ -375,6 +386,39 @@ clock ports, and the clock gates take ``scan_en`` as their test enable. After ev
 change of ``scan_en``, at least ten ``trace_clk`` cycles must pass before the first
 ``trace_clk`` or ``fabric_clk`` edge whose shift or capture result is used, because the
 paths from ``scan_en`` are timed as ten-cycle multicycle paths.
+
+The clock gates (``ICGx1_ASAP7_75t_R``, 57 in each tile and 8 at the top) take
+``scan_en`` on SE, and their enables stay functional in shift. With SE held at 1, OpenSTA
+drops the gate's unconditional CLK to GCLK arc for a conditional one that passes only the
+falling edge, and the registers behind the gate get no clock edge. A case on the
+``scan_en`` port left 3,842 endpoints of the tile and 1,536 of the top untimed in this
+way, with the mode files and with the hand-off SDC alike. Sign-off timed them, because
+its copy of the kit's sequential Liberty leaves the condition of that arc blank. The
+shift SDC therefore holds ``scan_en`` at the scan flops and not at the port (Timing
+budgets), and OpenSTA times every scan flop in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift, OpenSTA at FF, databases of ``release_1_1``
+     - Tile
+     - Top
+   * - Unconstrained endpoints, port held
+     - 3,842
+     - 1,536
+   * - Unconstrained endpoints, scan flops held
+     - 0
+     - 0
+   * - Worst hold behind the clock gates
+     - +18.8 ps
+     - +14.3 ps
+   * - Worst hold of the clock-gating checks from ``scan_en``
+     - +146 ps
+     - +175 ps
+
+The worst hold behind the gates equals sign-off's at both levels. Because the gates' SE
+pins are no longer constant, a timer that reads the shift SDC also runs clock-gating
+checks from ``scan_en`` to every gate. Sign-off does not report these checks.
 
 The ``scan_en`` tree of the routed top is checked for slew at every load, with the
 routed parasitics at every corner, by ``make top-scan-enable``, which is a step of
@@ -544,12 +588,13 @@ Routing over the tiles
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The top places no cell over a tile and routes its signals there only in the M6 bands
-that each tile leaves free. A tile has 15 bands, each 30 M6 tracks (1.92 um) wide and
-running the full width of the tile. They repeat at the 5.76 um pitch of the tile's M6
-strap pairs, one midway between each two pairs. Counted from the tile's lane-pin edge,
-which faces the spine in both rows, band k (0 to 14) spans 3.504 + 5.76k to
-5.424 + 5.76k um. A lane may use a band for a run no longer than one tile between spine
-or channel repeaters.
+that each tile leaves free. The tile of run ``release_1_1`` has 16 bands, each 30 M6
+tracks (1.92 um) wide and running the full width of the tile. They repeat at the 5.76 um
+pitch of the tile's M6 strap pairs, 14 midway between its 15 pairs and one beyond the
+outer pair at each edge. Counted from the tile's lane-pin edge, which faces the spine in
+both rows, band k (0 to 15) spans 0.368 + 5.76k to 2.288 + 5.76k um. The two outer bands
+reach past the core into the 1.08 um inset. A lane may use a band for a run no longer
+than one tile between spine or channel repeaters.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +604,7 @@ or channel repeaters.
    * - M1 to M5
      - The tile alone
    * - M6
-     - The tile's supply straps and routing, except in the 15 bands, which are left to
+     - The tile's supply straps and routing, except in the 16 bands, which are left to
        the top's signals
    * - M7
      - The top's VDD_PRB and VSS straps, which reach down to the tile's M6 supply pins.
@@ -624,6 +669,16 @@ top's model of a corner links the tile's model of the same corner and the SRAM's
 model. The flow SDC is read from the repository and is not part of the hand-off. The kit's extraction rules hold a single model, and one SPEF of each level serves
 all three corners.
 
+A model is written seven times in its session, at input slews of 5, 10, 20, 40, 80, 160
+and 320 ps on every data input, and the seven runs are merged into one. Each input check,
+which ``write_timing_model`` gives as a single value, becomes a one-dimensional table on
+``constrained_pin_transition``. Every input pin carries ``max_transition`` 320 ps and
+every output pin a ``max_capacitance`` equal to the last load of its tables (92.16 fF).
+The clock pin has the same limit, but its arcs are written at an ideal edge. The slew of
+the top's tree there is judged by sign-off's clock checks and is seen in flat timing. The
+tile flow's own views and the views that the top's flow writes from a placed tile are
+made in the same way.
+
 The SRAM macro's LEF and Liberty stay in the kit. The manifest lists them with their
 hashes as referenced, not copied. It is written on every run and changes only when its
 content does, so a dirty tree or a new commit shows there even when no view has changed.
@@ -638,9 +693,13 @@ hand-off's own netlist, SPEF and SDC and from the mode files, with every loaded 
 annotated. It then compares the ports of netlist, LEF and Liberty and the names in the
 UPF with the netlist and the LEF, and it misses any strip buffer of the netlist that is
 not in ``PD_PRB``. A miss exits with 1 and a check that could not run with
-2. The tile flow's view check (bands open, every port, fast model faster) also runs on
-the tile's views. ``make handoff-check-spoiled`` shows that the check fails on a copy
-with the tile's slow Liberty cut in half, the tile's SPEF cut after 1,000 nets, the
+2. The tile flow's view check (bands open, every port, fast model faster, every pin
+limited as its tables end) also runs on the tile's views. It fails a pin without a limit
+or with a limit that does not match its tables. On the views of release 1.1 it reports
+1,106 pins without a limit in each view, and ``make tile-views-unlimited`` repeats that
+failure on every build, on copies of the views with the limit lines removed.
+``make handoff-check-spoiled`` shows that the check fails on a copy with the tile's slow
+Liberty cut in half, the tile's SPEF cut after 1,000 nets, the
 top's SPEF removed and the source UPF in place of the hand-off's.
 ``make handoff-check-sdc-spoiled`` and ``make handoff-check-gds-spoiled`` show it failing
 on a mode SDC with one exception dropped and one ``source`` added, and on the top's GDS as
@@ -664,20 +723,21 @@ the chip.
   sets. The flow builds the domains, regions and supply connections with its own
   scripts, and the read-back check compares names only. Power-aware checks of the chip
   must read the UPF with their own tools.
-- OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so
-  in ``shift`` it leaves the registers behind the gates untimed (3,842 endpoints of the
-  tile and 1,536 of the top, from either SDC). Sign-off times them. A chip flow that
-  times ``shift`` with OpenSTA must allow for them.
+- The shift SDC of release 1.1 holds ``scan_en`` at its port. With it OpenSTA leaves the
+  registers behind the clock gates untimed (section Scan mode). A chip flow that times
+  ``shift`` from that hand-off with OpenSTA must take the shift SDC of a later hand-off
+  or allow for them.
 - The source UPF lists only ``u_tile_0`` to ``u_tile_7`` in ``PD_PRB``, because the strip
   buffers are made by the flow. A tool that reads it with the RTL places nothing of the
   strips. Use the hand-off UPF with the netlists.
 - The top is signed off with the tile's Liberty views, which leave out the derates of
-  the tile's own paths and the slew at its clock pin, and set no slew limit on its
-  inputs. Flat timing of both netlists is therefore part of ``make signoff``. In the
-  release run ``release_1_1`` it reads +14.3 ps of hold at FF, and at least +16.1 ps at
-  the probe pins into the tiles, which the strip's hold buffers give. It misses setup at
-  SS by 20.4 ps on three paths from the ``scan_in`` ports into the tiles' chains in
-  ``func``, because the top drives those tile pins with up to 641 ps of slew, which the
-  views neither limit nor model. A chip flow that times the block by its views alone
-  must keep the probe ports' minimum delay at 0 or more, and must time the scan inputs
-  into the tiles flat or with an added margin until the block is built again.
+  the tile's own paths and give its clock pin an ideal edge. Flat timing of both
+  netlists is therefore part of ``make signoff``. In the release run ``release_1_1`` it
+  reads +14.3 ps of hold at FF, and at least +16.1 ps at the probe pins into the tiles,
+  which the strip's hold buffers give. A chip flow that times the block by its views
+  alone must keep the probe ports' minimum delay at 0 or more.
+- The tile views of release 1.1 carry no pin limits and were written at ideal input
+  slews. The top of that release drives some tile pins with up to 641 ps, and flat
+  timing misses setup at SS by 20.4 ps on three paths from the ``scan_in`` ports into
+  the tiles' chains in ``func`` (run ``release_1_1``). A chip flow that uses that
+  hand-off must time the scan inputs into the tiles flat or with an added margin.

@@ -631,9 +631,14 @@ a 10 um channel. The lanes of tiles 0 and 4 need three repeaters each (four segm
 and the whole design about 800.
 
 Each tile leaves a third of its M6 tracks free for the top. Midway between each pair of
-its M6 supply straps, 30 adjacent tracks (1.92 um) form a band that the tile leaves empty
-and its abstract shows open. The bands repeat at the 5.76 um strap pitch, 15 to a tile. The VDD_PRB and VSS straps of the tile run between the bands. The top's
-router may use a band for a run no longer than one tile between spine or channel
+its M6 supply straps, and beyond the outer pair at each edge, 30 adjacent tracks
+(1.92 um) form a band that the tile leaves empty and its abstract shows open. The bands
+repeat at the 5.76 um strap pitch and run across the whole tile width. The tile of run
+``release_1_1`` has 16 of them, 14 between its 15 strap pairs and one beyond each outer
+pair, all 1.92 um wide. The count was 15 before the strap pairs were centred on the
+core, which moved the bands 3.136 um towards the lane pins and made room for a sixteenth
+at the probe edge. The VDD_PRB and VSS straps of the tile run between the bands. The
+top's router may use a band for a run no longer than one tile between spine or channel
 repeaters. The channel repeaters are fed by VDD rows that come up from the spine.
 
 Timing budget
@@ -720,15 +725,76 @@ what the top spends between its ports and the tile pins.
        chain.
 
 The tile budgets assume the clock balancing described under Clocking. Flat timing across
-both levels checks them.
+both levels checks them. It requires at least 10 ps of setup at SS and 10 ps of hold at
+FF at every endpoint, for both levels, in both modes and at all three corners.
 
 Every minimum input delay is 0 at the top. The tile closes hold on its probe pins for
 8 ps, the least delay of a ``BUFx2_ASAP7_75t_L`` at FF. The top's Liberty view of the tile
 carries neither the derates of the tile's own clock and data paths nor the slew at its
-clock pin, and flat timing in run ``top_route_mesh`` found the probe hold 17 ps worse than
-the view's (-12.6 ps at FF). The strip buffer is therefore an ``HB4xp67_ASAP7_75t_L``,
-which takes about 27 ps at FF, so 19 ps are kept as margin. Its extra 30 to 50 ps at SS
-come out of the probe paths' setup slack, which flat timing read as 209 ps or more.
+clock pin, so flat timing reads the probe hold worse than the view does. The strip buffer
+is therefore an ``HB4xp67_ASAP7_75t_L``, which takes about 27 ps at FF, and 19 ps are kept
+as margin. In run ``release_1_1`` flat timing reads +16.1 ps of hold at FF at the probe
+pins (``probe[11]`` of tile 0), and +14.3 ps at the worst endpoint of the whole design.
+The buffer's extra 30 to 50 ps at SS come out of the probe paths' setup slack.
+
+Slew and load limits
+~~~~~~~~~~~~~~~~~~~~
+
+The flow SDC of each level limits the slew of every net and the load on every input port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+     - Derivation
+   * - Slew, every net (``set_max_transition`` on the design)
+     - 320 ps
+     - The ASAP7 libraries' ``default_max_transition``, and the last point of every slew
+       axis in the kit's NLDM tables (5 to 320 ps) and of the tile views' input-slew
+       axis. Beyond it a timer extrapolates.
+   * - Load, every input port (``set_max_capacitance``)
+     - 92.16 fF
+     - The ``max_capacitance`` of ``BUFx2_ASAP7_75t_L``, the driving cell of the SDC on
+       inputs, and the last load point of the tile views' output tables
+
+The kit's limits sit only on the kit's pins, and the tile views of release 1.1 had none,
+so a net of the top that ended at a tile pin was limited by nothing. The routed top of run
+``release_1_1`` drove three kinds of tile pin past 320 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile pins
+     - Worst at SS
+     - Worst pin
+   * - ``scan_in``
+     - 641.0 ps
+     - ``u_tile_6/scan_in[2]``
+   * - ``cfg_update``
+     - 503.3 ps
+     - ``u_tile_7/cfg_update``
+   * - ``scan_mode``
+     - 480.0 ps
+     - ``u_tile_3/scan_mode``
+   * - ``cfg_in``, ``cfg_shift``, ``scan_en``, ``probe``, ``trace_rst_n``,
+       ``trace_clk``
+     - 67.7 to 238.6 ps
+     -
+   * - ``lane``, ``cfg_out``, ``scan_out`` (load)
+     - 18.9 fF or less
+     -
+
+The tile view of that run was written with ideal input slews, and it timed the scan
+input paths behind these pins about 157 ps faster than flat timing did. Flat timing
+missed setup by 20.4 ps at SS in func, on ``scan_in[29]`` into ``u_tile_7``. With the
+limits in both SDCs and on every pin of the tile views (Amberjack-PCN integration notes,
+section Hand-off views), the top's repair buffers the long nets that end at tile pins,
+and sign-off's electrical check judges them.
+
+Our own check ``make tile-pins`` tables the worst slew at the tiles' input pins and the
+worst load on their outputs, at SS on the top's sign-off run, and fails any pin over its
+limit. It fails on run ``release_1_1`` with the three pin kinds above.
 
 Power
 -----
@@ -1026,7 +1092,7 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
        reads +14.3 ps of hold, and +16.1 ps at the probe pins (Port budgets). It misses
        setup at SS in func mode by up to 20.4 ps on three scan input paths into the
        tiles, the worst from ``scan_in[29]`` into ``scan_in[1]`` of tile 7, where the
-       tile's ECO put a hold buffer.
+       tile's ECO put a hold buffer (Slew and load limits).
      - ``release_1_1``
    * - Longest wire stage
      - 380 um, 320 ps

@@ -97,18 +97,21 @@ $(HANDOFF_OUT)/verilog/%_pg.v: $(HANDOFF_WORK)/%/6_final.odb $(HANDOFF_SCRIPTS)/
 	    HANDOFF_DB=$< HANDOFF_SUPPLIES=1 HANDOFF_OUT=$@)
 
 # TIMING VIEWS
+HANDOFF_VIEW_SCRIPTS := $(addprefix $(HANDOFF_ROOT)/flow/common/,timing_view.tcl view_limits.py)
+
 # One corner a session, from the flow SDC of constraints/ and the handoff's own
 # SPEF. The top's view links the tile's view of the same corner.
 $(HANDOFF_OUT)/lib/pcn_tile_%.lib: $(HANDOFF_WORK)/pcn_tile/6_final.odb \
         $(HANDOFF_OUT)/spef/pcn_tile_$(HANDOFF_RC_CORNER).spef \
-        $(HANDOFF_ROOT)/constraints/pcn_tile_flow.sdc $(HANDOFF_SCRIPTS)/write_liberty.tcl
+        $(HANDOFF_ROOT)/constraints/pcn_tile_flow.sdc $(HANDOFF_SCRIPTS)/write_liberty.tcl $(HANDOFF_VIEW_SCRIPTS)
 	$(call handoff_run,pcn_tile,liberty_$*,$(HANDOFF_SCRIPTS)/write_liberty.tcl, \
 	    HANDOFF_DB=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) \
 	    HANDOFF_CORNER=$* HANDOFF_CELL=pcn_tile HANDOFF_LIBS= HANDOFF_OUT=$@)
 
 $(HANDOFF_OUT)/lib/pcn_top_%.lib: $(HANDOFF_WORK)/pcn_top/6_final.odb \
         $(HANDOFF_OUT)/spef/pcn_top_$(HANDOFF_RC_CORNER).spef \
-        $(HANDOFF_ROOT)/constraints/pcn_top_flow.sdc $(HANDOFF_OUT)/lib/pcn_tile_%.lib $(HANDOFF_SCRIPTS)/write_liberty.tcl
+        $(HANDOFF_ROOT)/constraints/pcn_top_flow.sdc $(HANDOFF_OUT)/lib/pcn_tile_%.lib $(HANDOFF_SCRIPTS)/write_liberty.tcl \
+        $(HANDOFF_VIEW_SCRIPTS)
 	$(call handoff_run,pcn_top,liberty_$*,$(HANDOFF_SCRIPTS)/write_liberty.tcl, \
 	    HANDOFF_DB=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_SDC=$(word 3,$^) \
 	    HANDOFF_CORNER=$* HANDOFF_CELL=pcn_top HANDOFF_LIBS="$(word 4,$^) $(HANDOFF_SRAM_LIB)" HANDOFF_OUT=$@)

@@ -89,7 +89,7 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
 # tile's views, the top, sign-off and the hand-off) reads the eco variant.
 TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/pcn_tile/eco
 
-$(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb $(TILE_FLOW)/eco.tcl
+$(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb $(TILE_FLOW)/eco.tcl $(TILE_COMMON)/eco_reroute.tcl
 	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 # The final report takes the SDC of the fill step, as in the base variant.
@@ -157,7 +157,8 @@ tile-report: $(addprefix $(TILE_RESULTS)/,$(addsuffix .odb,$(TILE_REPORT_STAGES)
 # bands open, which check_views.tcl proves on the written LEF.
 TILE_VIEWS := $(TILE_WORK)/views
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,pcn_tile.lef pcn_tile_slow.lib pcn_tile_typical.lib pcn_tile_fast.lib)
-TILE_VIEW_INPUTS := $(TILE_ECO_RESULTS)/6_final.odb $(TILE_SRC)/constraints/pcn_tile_flow.sdc $(TILE_FLOW)/write_views.tcl
+TILE_VIEW_INPUTS := $(TILE_ECO_RESULTS)/6_final.odb $(TILE_SRC)/constraints/pcn_tile_flow.sdc $(TILE_FLOW)/write_views.tcl \
+    $(TILE_COMMON)/timing_view.tcl $(TILE_COMMON)/view_limits.py
 
 tile_write_view = VIEW=$(1) VIEWS_DIR=$(TILE_VIEWS) \
     $(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TILE_FLOW)/write_views.tcl RUN_LOG_NAME_STEM=views_$(1)
@@ -177,8 +178,25 @@ $(TILE_CHECKS)/views.ok: $(TILE_VIEW_FILES) $(TILE_FLOW)/check_views.tcl
 	    $(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TILE_FLOW)/check_views.tcl RUN_LOG_NAME_STEM=check_views
 	touch $@
 
-.PHONY: tile-views
+.PHONY: tile-views tile-views-unlimited
 tile-views: $(TILE_CHECKS)/views.ok
+
+# The views without their pin limits, as release 1.1 wrote them, must fail the check.
+TILE_UNLIMITED := $(TILE_WORK)/views_unlimited
+tile-views-unlimited: $(TILE_VIEW_FILES) $(TILE_FLOW)/check_views.tcl
+	@mkdir -p $(TILE_UNLIMITED)
+	@for corner in slow fast; do \
+	    grep -v -E 'max_(transition|capacitance) :' $(TILE_VIEWS)/pcn_tile_$$corner.lib > $(TILE_UNLIMITED)/pcn_tile_$$corner.lib; \
+	done
+	@CHECK_LEF=$(TILE_VIEWS)/pcn_tile.lef CHECK_SLOW_LIB=$(TILE_UNLIMITED)/pcn_tile_slow.lib \
+	    CHECK_FAST_LIB=$(TILE_UNLIMITED)/pcn_tile_fast.lib \
+	    $(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TILE_FLOW)/check_views.tcl RUN_LOG_NAME_STEM=check_views_unlimited \
+	    > /dev/null 2>&1; status=$$?; \
+	log=$(TILE_WORK)/logs/asap7/pcn_tile/eco/check_views_unlimited.log; \
+	grep -E '^(MISS|check_views)' $$log | head -4; \
+	if [ $$status -eq 0 ] || ! grep -q 'no limit' $$log; then \
+	    echo "FAIL the views without pin limits passed the check"; exit 1; fi
+	@echo "PASS the views without pin limits failed the check"
 
 # PICTURE
 TILE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \

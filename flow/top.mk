@@ -71,7 +71,8 @@ $(TOP_VIEWS)/pcn_tile.lef: $(TILE_CHECKS)/views.ok
 	done; \
 	if [ $$changed = 1 ]; then touch $@; echo "tile views copied from $(TILE_VIEWS)"; fi
 else ifneq ($(TOP_TILE_DB),)
-$(TOP_VIEWS)/pcn_tile.lef: $(TOP_TILE_DB) $(TOP_FLOW)/tile_views.tcl $(TOP_ROOT)/constraints/pcn_tile_flow.sdc
+$(TOP_VIEWS)/pcn_tile.lef: $(TOP_TILE_DB) $(TOP_FLOW)/tile_views.tcl $(TOP_ROOT)/constraints/pcn_tile_flow.sdc \
+        $(TOP_COMMON)/timing_view.tcl $(TOP_COMMON)/view_limits.py
 	@mkdir -p $(@D)
 	for corner in $(TOP_TILE_CORNERS); do \
 	    TILE_DB=$(TOP_TILE_DB) TILE_SDC=$(TOP_ROOT)/constraints/pcn_tile_flow.sdc TILE_CORNER=$$corner \
@@ -146,7 +147,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_TILE_GDS) $(TOP_FLO
 # the change in the routed parasitics, since every net is routed again.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/pcn_top/eco
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/connect_supplies.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/connect_supplies.tcl \
+        $(TOP_FLOW)/supplies.tcl $(TOP_COMMON)/eco_reroute.tcl
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 # The final report takes the SDC of the fill step, as in the base variant.

@@ -129,6 +129,67 @@ proc views_check::clock_to_output {text} {
     return $slowest
 }
 
+# PIN LIMITS
+# Every input states the top of the slews its checks were written for, and
+# every output the top of the loads in its tables.
+proc views_check::pin_limits {corner text} {
+    set axis {}
+    if {[regexp {lu_table_template\(pcn_input_slew\)\s*\{[^\}]*index_1\("([^"]*)"\)} $text -> values]} {
+        set axis [regexp -all -inline {[-\d.eE+]+} $values]
+    }
+    set pins {}
+    set name ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> name]} {
+            dict set pins $name {direction "" limit "" loads {} slew_checks 0 scalar_checks 0}
+        } elseif {$name eq ""} {
+            continue
+        } elseif {$line eq "    \}"} {
+            set name ""
+        } elseif {[regexp {direction : (\w+);} $line -> direction]} {
+            dict set pins $name direction $direction
+        } elseif {[regexp {max_(?:transition|capacitance) : ([-\d.eE+]+);} $line -> limit]} {
+            dict set pins $name limit $limit
+        } elseif {[regexp {index_1\("([^"]*)"\)} $line -> values]} {
+            dict with pins $name {
+                lappend loads {*}[regexp -all -inline {[-\d.eE+]+} $values]
+            }
+        } elseif {[string match "*_constraint(pcn_input_slew)*" $line]} {
+            dict with pins $name {incr slew_checks}
+        } elseif {[string match "*_constraint(scalar)*" $line]} {
+            dict with pins $name {incr scalar_checks}
+        }
+    }
+
+    set missing 0
+    set wrong 0
+    dict for {name pin} $pins {
+        dict with pin {}
+        if {$limit eq ""} {
+            incr missing
+            if {$missing <= 5} {
+                views_check::miss "the $corner view gives $direction $name no limit"
+            }
+        } elseif {$direction eq "input" && $scalar_checks} {
+            incr wrong
+            views_check::miss "the $corner view has checks on $name at a single slew"
+        } elseif {$direction eq "input" && $slew_checks && abs($limit - [tcl::mathfunc::max {*}$axis]) > 0.001} {
+            incr wrong
+            views_check::miss "the $corner view limits $name to $limit ps, its checks end at [tcl::mathfunc::max {*}$axis]"
+        } elseif {$direction eq "output" && (![llength $loads] || abs($limit - [tcl::mathfunc::max {*}$loads]) > 0.001)} {
+            incr wrong
+            views_check::miss "the $corner view limits $name to $limit fF, its tables end at [tcl::mathfunc::max 0 {*}$loads]"
+        }
+    }
+    if {![dict size $pins]} {
+        views_check::miss "the $corner view has no pins"
+    } elseif {!$missing && !$wrong} {
+        views_check::ok "[dict size $pins] pins of the $corner view carry limits that match their tables"
+    } elseif {$missing > 5} {
+        views_check::miss "[expr {$missing - 5}] more pins of the $corner view have no limit"
+    }
+}
+
 foreach corner {slow fast} {
     set text [views_check::read_text $::env(CHECK_[string toupper $corner]_LIB)]
     if {![regexp {cell\s*\(\s*"?pcn_tile"?\s*\)} $text]} {
@@ -154,6 +215,7 @@ foreach corner {slow fast} {
         }
     }
     set delay($corner) [views_check::clock_to_output $text]
+    views_check::pin_limits $corner $text
 }
 if {$delay(slow) <= 0} {
     views_check::miss "the slow view has no delay tables"

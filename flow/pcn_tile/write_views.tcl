@@ -38,4 +38,5 @@ set ::pcn_port_drivers 0
 set ::pcn_mode views
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
-write_timing_model -library_name pcn_tile_$view -cell_name pcn_tile $views/pcn_tile_$view.lib
+source [file join [file dirname [info script]] .. common timing_view.tcl]
+pcn_write_timing_view pcn_tile_$view pcn_tile $views/pcn_tile_$view.lib

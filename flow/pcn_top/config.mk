@@ -73,7 +73,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
 
-export SETUP_SLACK_MARGIN = 0
+# Scan inputs into the tiles are the top's tightest paths once the tile views
+# time input slew, and flat timing must keep 10 ps on them at SS. Repair aims
+# for 20 ps to leave room for the routed parasitics.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 

@@ -17,7 +17,8 @@ set ::pcn_port_drivers 0
 set ::pcn_mode views
 read_sdc $::env(TILE_SDC)
 estimate_parasitics -placement
-write_timing_model -library_name pcn_tile_$corner -cell_name pcn_tile $views/pcn_tile_$corner.lib
+source [file join [file dirname [info script]] .. common timing_view.tcl]
+pcn_write_timing_view pcn_tile_$corner pcn_tile $views/pcn_tile_$corner.lib
 
 if {$corner ne "slow"} {
     exit

@@ -25,7 +25,7 @@ FLAT_MUTANT_LEVEL ?= tile
 spoil = FLOW_HOME=$(FLOW_HOME) SPOIL_DB=$(1) SPOIL_KIND=$(2) SPOIL_OUT=$(3) \
     openroad -threads 4 -no_init -no_splash -exit $(CHECKS_DIR)/spoil_db.tcl > $(basename $(3)).log 2>&1
 
-.PHONY: tile-signoff top-signoff flat-timing flat-timing-tile level-checks
+.PHONY: tile-signoff top-signoff flat-timing flat-timing-tile level-checks tile-pins
 .PHONY: flat-timing-mutant level-checks-mutants signoff
 
 # SIGN-OFF RUNS
@@ -49,6 +49,10 @@ flat-timing-tile:
 
 level-checks:
 	$(LEVEL_CHECKS)
+
+# Slew at the tiles' input pins and load on their outputs, at the slow corner.
+tile-pins:
+	$(PYTHON) $(CHECKS_DIR)/tile_pins.py
 
 # SEEN TO FAIL
 # Every mutant must end in exit 1. A pass, or a run that could not start (exit 2),
@@ -84,7 +88,7 @@ level-checks-mutants:
 # The hand-off comes first, so that its manifest names the commit before a
 # --record run of sign-off rewrites runs/signoff.csv.
 SIGNOFF_BUILD := tile-eco top-eco
-SIGNOFF_STEPS := handoff tile-signoff top-signoff flat-timing level-checks \
+SIGNOFF_STEPS := handoff tile-signoff top-signoff flat-timing level-gap level-checks tile-pins tile-views-unlimited \
     tile-scan-sim top-scan-sim top-scan-enable clamp-sim reset-x-sim ir-report
 
 # Every own check reads the final databases, the ECO variant of each level.
@@ -111,3 +115,10 @@ signoff:
 	done < $(CHECKS_BUILD)/signoff/steps.txt; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
 	exit $$status
+
+# LEVEL GAP
+# Flat setup slack of the worst paths against the top and tile timed alone, at func SS.
+# A measurement, so it exits 0 whatever the gap, and 2 when it could not run.
+.PHONY: level-gap
+level-gap:
+	$(PYTHON) $(CHECKS_DIR)/level_gap.py --mode func --corner SS

@@ -18,6 +18,10 @@ SDC.update({("tile", mode): REPO / "constraints" / f"pcn_tile_{mode}.sdc" for mo
 # Tile alone, this script must give the tile's own sign-off figures.
 AGREEMENT_PS = 5.0
 
+# Margins kept at every endpoint: setup at the slow corner, hold at the fast one.
+SETUP_MARGIN_PS = {"SS": 10.0}
+HOLD_MARGIN_PS = {"FF": 10.0}
+
 
 # SESSION
 def session(level, mode, corner, args):
@@ -105,11 +109,12 @@ def summarise(name, level, mode, corner, sdc, blocks, facts, seconds, args):
     lines = [f"Flat timing of pcn_{level}, mode {mode}, corner {corner} ({seconds:.0f} s)",
              f"SDC {sdc}", ""]
     lines.append(f"{'Check':<8} {'Worst slack (ps)':>17} {'TNS (ps)':>10}  Result")
+    margin = {"setup": SETUP_MARGIN_PS.get(corner, 0.0), "hold": HOLD_MARGIN_PS.get(corner, 0.0)}
     for check in ("setup", "hold"):
         worst, total = slack[check]
-        result = "pass" if worst >= 0 else "FAIL"
-        if worst < 0:
-            misses.append(f"{check} {worst:.1f} ps")
+        result = "pass" if worst >= margin[check] else f"FAIL, under {margin[check]:.0f} ps"
+        if worst < margin[check]:
+            misses.append(f"{check} {worst:.1f} ps, under the margin of {margin[check]:.0f} ps")
         lines.append(f"{check:<8} {worst:17.1f} {total:10.1f}  {result}")
 
     lines += ["", f"{'Boundary':<10} {'Way':<5} {'Check':<6} {'Slack (ps)':>11} {'Loads':>6}  Worst load pin"]
@@ -121,8 +126,8 @@ def summarise(name, level, mode, corner, sdc, blocks, facts, seconds, args):
             lines.append(f"{group:<10} {direction:<5} {check:<6} {'no path':>11} {rest[1]:>6}")
             continue
         value = number(rest[0], f"{group} {direction} {check} slack")
-        if value < 0:
-            misses.append(f"{check} {direction} {group} {value:.1f} ps")
+        if value < margin[check]:
+            misses.append(f"{check} {direction} {group} {value:.1f} ps, under {margin[check]:.0f} ps")
         lines.append(f"{group:<10} {direction:<5} {check:<6} {value:11.1f} {rest[2]:>6}  {rest[1]}")
 
     if level == "tile" and not args.sdc:
@@ -220,7 +225,7 @@ def main():
         return FAILED
     if NOT_RUN in codes:
         return NOT_RUN
-    say(f"PASS flat timing of pcn_{args.level}: every slack is at least 0")
+    say(f"PASS flat timing of pcn_{args.level}: every slack meets its margin")
     return PASSED
 
 

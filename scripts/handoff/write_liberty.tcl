@@ -21,4 +21,5 @@ set ::pcn_mode views
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
-write_timing_model -library_name ${cell}_$corner -cell_name $cell $::env(HANDOFF_OUT)
+source [file join [file dirname [info script]] .. .. flow common timing_view.tcl]
+pcn_write_timing_view ${cell}_$corner $cell $::env(HANDOFF_OUT)
