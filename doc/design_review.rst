@@ -5,8 +5,8 @@ The plan was reviewed in three independent passes over the requirements and the 
 each looking for one class of fault (ordinary operation, limits and mode changes,
 budgets), and DR-16 to DR-20 come from a second read of the plan. DR-21 to DR-24 come from
 one review of the top's power grid against the requirements and the plan, and some of
-their fixes are in the grid scripts. DR-25 comes from the flat timing of the closing
-run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
+their fixes are in the grid scripts. DR-25 and DR-26 come from flat timing of the
+closing and release runs. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
 ``+test=NAME`` runs of the top-level testbench.
 
 .. list-table::
@@ -95,8 +95,8 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
      - Two bump rows over the spine (eight VDD bumps), each macro beside a VDD bump, VDD
        held to 2.0% at peak.
      - IR analysis at 1.25 times peak with the bumps as sources (``make ir-report``) and
-       sign-off's ir on ``release_1_1``: VDD 1.08% at 1.25 times peak, and 1.68% on VDD
-       and 1.73% on VSS of the top at peak. The flow's first grid missed it (5.3 to 7.2%,
+       sign-off's ir on ``release_1_2``: VDD 1.50% at 1.25 times peak with every cell at
+       its workload power, and 1.68% on VDD and 1.73% on VSS of the top at peak. The flow's first grid missed it (5.3 to 7.2%,
        runs/top_grid.rst).
    * - DR-11
      - serious
@@ -105,8 +105,8 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
      - 2.0% top and 0.4% tile. Fine M6 bands between the tile straps, and each bump
        feeding the mesh over its pad width.
      - IR analysis at both levels (the tile's sign-off ir, ``make ir-report`` at the
-       top), then sign-off's ir, on ``release_1_1`` (tile 0.29% at peak, sums of 1.08%,
-       0.96% and 1.42% at 1.25 times peak)
+       top), then sign-off's ir, on ``release_1_2`` (tile 0.29% at peak, sums of 1.50%,
+       1.11% and 1.46% at 1.25 times peak)
    * - DR-12
      - minor
      - A lane over three tiles ran 370 um of M6 without a repeater, about 490 ps of slew
@@ -189,7 +189,8 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
        load, and the tile's M6 strap pairs are centred on the core so that its top rows
        get a VDD strap. The split stays 2.5% and 0.5% at 1.25 times peak.
      - the tile's sign-off ir at peak load (0.29%, 16.47 mW) and ``make ir-report`` on
-       ``release_1_1`` (tile 0.21% on VDD at 1.25 times peak)
+       ``release_1_2`` (tile 0.36% on VDD at 1.25 times peak, each cell at its workload
+       power, which equals sign-off's tile ir at every pin)
    * - DR-22
      - moderate
      - The top's sign-off feed points (``pcn_top.sources.toml``) were written from the
@@ -199,7 +200,7 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
        on the trial run's placement.
      - The points are written again (``make ir-sources``) from a database with the new
        grid, in the same change as the grid.
-     - sign-off grid and ir on ``release_1_1``, fed at the 160, 328 and 520 points
+     - sign-off grid and ir on ``release_1_2``, fed at the 160, 328 and 520 points
    * - DR-23
      - moderate
      - The plan places each north macro MY just west of its tile's lane pins, beside the
@@ -215,17 +216,17 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
        line's registers and put a strap over its pin column. The north macros' 1.44 to
        1.56% is inside the top's 2.5% share, and DR-10's macro beside a VDD bump holds
        for the south row only.
-     - ``make ir-report`` on ``release_1_1`` (VDD 1.08% at 1.25 times peak), and
-       sign-off's ir, whose worst VDD point is the SRAM of delay line 1 (1.68% at peak)
+     - ``make ir-report`` on ``release_1_2`` (VDD 1.50% at 1.25 times peak), and
+       sign-off's ir (1.68% on VDD at peak)
    * - DR-24
      - minor
      - The plan gives each tile a band of 16 tracks in every 48 M6 tracks (3.072 um), and
        its IR budget a 3 um period. The tile as built has 15 bands of 30 tracks (1.92 um)
        at a 5.76 um pitch, one between each pair of its M6 supply pins. Both are a third of
        M6, but the plan's figures give 29 bands.
-     - The plan now states the built bands, 1.92 um wide at a 5.76 um pitch midway between
-       the strap pairs, 15 to a tile.
-     - tile view check (bands read from the tile database) on ``release_1_1``, in the
+     - The plan now states the built bands, 1.92 um wide at a 5.76 um pitch, midway
+       between the strap pairs and beyond the outer pair at each edge, 16 to a tile.
+     - tile view check (bands read from the tile database) on ``release_1_2``, in the
        tile flow and again on the hand-off views
    * - DR-25
      - serious
@@ -237,8 +238,8 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
        the top can't repair the strip nets, which it keeps untouched.
      - Each probe strip buffer is an ``HB4xp67_ASAP7_75t_L``, which takes about 27 ps at
        FF. The plan's port budgets give the margin that this leaves (run ``strip_hold``).
-     - ``make flat-timing`` in the release run ``release_1_1``, with +16.1 ps of hold at
-       FF at the probe pins
+     - ``make flat-timing`` in the release run ``release_1_2``, with +17.7 ps of hold at
+       FF into the tiles
    * - DR-26
      - serious
      - The tile's Liberty view sets no slew limit on its inputs, so neither the top's
@@ -247,7 +248,11 @@ run. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
        reads the path into the tile about 157 ps faster than the tile's netlist. With the
        tile's hold ECO adding a delay cell behind each scan input, flat timing misses
        setup at SS in ``func`` by 20.4 ps.
-     - Open. A slew limit that covers the tile pins, in the top's SDC or in the tile's
-       view, so that the top buffers these nets. Listed in signoff/pending.
-     - ``make flat-timing`` in the release run ``release_1_1`` (setup -20.4 ps at SS),
-       which shows the miss; no run covers the fix yet
+     - Both levels' SDCs limit every net to 320 ps, and the tile views time their input
+       checks on the input's slew and state a limit on every pin (plan, Slew and load
+       limits). The top's repair buffers the nets into the tile pins, and sign-off's
+       electrical check judges them.
+     - ``make tile-pins``, ``make flat-timing`` and ``make level-gap`` in the release run
+       ``release_1_2``: worst tile pin 205.2 ps at SS, flat setup +98.1 ps at SS, and the
+       five worst flat paths within 8 ps of the top's own timing. The same tile pin check
+       fails on ``release_1_1`` (641.0 ps).

@@ -229,3 +229,13 @@ and DRC are counted only after routing.
      - 0
      - 25,771 cells, 54.9%, 3.77% SLVT, IR 1.73% at peak
      - release_1_1.rst, tile_hold_eco.rst
+   * - ``release_1_2``
+     - both levels, ``make signoff`` from an empty build folder, commit ``7500964``
+     - GDS, SIGNOFF PASS at both levels, every own check passes, flat timing within its 10 ps margins
+     - +105.9 (flat +98.1)
+     - 0 (flat 0)
+     - +10.3 (tile +16.1, flat +10.6)
+     - 0
+     - 0
+     - 25,578 cells, 54.9%, 3.78% SLVT, worst tile pin 205.2 ps at SS
+     - release_1_2.rst

@@ -13,22 +13,22 @@ pcn_tile,period_ns,1
 pcn_tile,power_mw,16.4714
 pcn_tile,setup_slack_ns,0.048116
 pcn_tile,synth_cells,25638
-pcn_tile,timed_endpoints,13516
+pcn_tile,timed_endpoints,13573
 pcn_tile,wire_length_um,125542
 pcn_top,bench_fixed_latency_cycles,7
 pcn_top,bench_lane_words_per_kcycle,1000
 pcn_top,bench_peak_from_ns,19048.5
 pcn_top,bench_peak_to_ns,21048.5
-pcn_top,cell_area_um2,3352.22
+pcn_top,cell_area_um2,3339.29
 pcn_top,core_area_um2,108509
 pcn_top,die_area_um2,108914
 pcn_top,excepted_endpoints,5764
 pcn_top,exceptions,12
-pcn_top,hold_slack_ns,0.014261
+pcn_top,hold_slack_ns,0.010328
 pcn_top,max_delays_ns,30
 pcn_top,period_ns,1
-pcn_top,power_mw,234.666
-pcn_top,setup_slack_ns,0.134645
+pcn_top,power_mw,234.602
+pcn_top,setup_slack_ns,0.105901
 pcn_top,synth_cells,13098
-pcn_top,timed_endpoints,30686
-pcn_top,wire_length_um,284724
+pcn_top,timed_endpoints,30694
+pcn_top,wire_length_um,284014

@@ -122,3 +122,13 @@ signoff:
 .PHONY: level-gap
 level-gap:
 	$(PYTHON) $(CHECKS_DIR)/level_gap.py --mode func --corner SS
+
+# TILE PIN BUFFERS
+# The buffers between each tile input and the cell or port that drives it, on the
+# final top database. A record, so it has no limit.
+.PHONY: tile-pin-buffers
+tile-pin-buffers:
+	@mkdir -p $(CHECKS_BUILD)/tile_pins
+	BUFFERS_DB=$(CHECKS_ROOT)/build/pcn_top/results/asap7/pcn_top/eco/6_final.odb \
+	    BUFFERS_OUT=$(CHECKS_BUILD)/tile_pins/buffers.tsv \
+	    openroad -no_splash -no_init -threads 2 -exit $(CHECKS_DIR)/tile_pin_buffers.tcl

@@ -7,9 +7,9 @@ ASAP7. Eight hardened concentrator tiles (`pcn_tile`) sit on the switchable rail
 the always-on top (`pcn_top`) holds the AHB-Lite registers, the isolation clamps, eight
 delay-line SRAM macros and the lane output registers.
 
-![Routed top](runs/release_1_1.png)
+![Routed top](runs/release_1_2.png)
 
-The picture is the routed top of release 1.1 (run `release_1_1`): the eight tiles as
+The picture is the routed top of release 1.2 (run `release_1_2`): the eight tiles as
 hardened blocks in two rows, the eight SRAM macros in the spine under their tiles' lane
 pins, the spine's cells and fill in green with the flops darker, and the probe buffer
 strips along the north and south edges.
@@ -19,64 +19,67 @@ strips along the north and south edges.
 A release is a commit of main and its release run, `make signoff` in a new clone with an
 empty build folder.
 
-| Release | Commit | Release run | Result |
-| --- | --- | --- | --- |
-| 1.0 | `49ce8e7` | `release_1_0` (runs/release_1_0.rst) | SIGNOFF PASS for both levels, every own check passes |
-| 1.1 | `8824ab6` | `release_1_1` (runs/release_1_1.rst) | SIGNOFF PASS for both levels; flat timing misses setup at SS by 20.4 ps, so 1.1 is not signed off |
+| Release | Commit | Release run | Result | Signed off |
+| --- | --- | --- | --- | --- |
+| 1.0 | `49ce8e7` | `release_1_0` (runs/release_1_0.rst) | SIGNOFF PASS for both levels, every own check passes | yes, against the checks of its time |
+| 1.1 | `8824ab6` | `release_1_1` (runs/release_1_1.rst) | SIGNOFF PASS for both levels; flat timing misses setup at SS by 20.4 ps | no |
+| 1.2 | `7500964` | `release_1_2` (runs/release_1_2.rst) | SIGNOFF PASS for both levels, every own check passes, flat timing keeps its 10 ps margins | yes |
 
-Release 1.1 repairs hold on the routed tile in an ECO stage, keeps at least 14 ps of hold
-at FF in the tile, the top and flat timing, hands off plain SDC, and merges the top's GDS
-with every kit cell defined once. Its flat timing miss is listed under Status and in
-signoff/pending. Later commits change documents, run records, an option of the IR script
-that is off by default and the default flow variant of a lone `make handoff`, which
-`make signoff` sets itself, so they change no result of `make signoff`.
+Release 1.2 limits the slew at every net to 320 ps, which the top's repair and sign-off
+now apply at the tile pins too, and its tile views time each input check against the
+input's slew. Flat timing keeps at least 10 ps of setup at SS and of hold at FF, and
+shift mode times the registers behind the clock gates in OpenSTA as well. Later commits
+change only documents, run records and a script that records the buffers in front of the
+tile pins.
 
 ## Targets and results
 
-Every figure is from the release run `release_1_1` on commit `8824ab6`, except where a row
+Every figure is from the release run `release_1_2` on commit `7500964`, except where a row
 names another run. The mutant proof also runs in CI. runs/index.rst lists the runs and
 their records. Figures that rest on the SRAM model, which has a typical view only, are
 estimates.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Lane words in each 1,000 trace cycles | 1000 | 1000 | `release_1_1`, sign-off bench `workload` | `8824ab6` |
-| Fixed latency, pin to lane, less the delay | at most 10 cycles | 7 | `release_1_1`, sign-off bench `workload` | `8824ab6` |
-| Mutants caught, all modules | 26 of 30 | 30 of 30 | `release_1_1`, sign-off `mutants` | `8824ab6` |
-| Mutants caught, control logic | 14 of 20 | 19 of 20, the survivor proved equivalent | `release_1_1`, sign-off `mutants`; `make mutant-proofs` in CI | `8824ab6` |
-| RTL line and branch coverage | 90% each | 99.3% and 98.3% | `release_1_1`, sign-off `coverage` | `8824ab6` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `release_1_1`, `signoff run` | `8824ab6` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `release_1_1`, `signoff run` | `8824ab6` |
-| Tile setup at SS and hold at FF, routed | no negative slack | +48.1 ps and +16.1 ps | `release_1_1`, sign-off `slack` | `8824ab6` |
-| Top setup at SS and hold at FF, routed | no negative slack | +134.6 ps and +14.3 ps | `release_1_1`, sign-off `slack` | `8824ab6` |
-| Flat timing across both levels, 3 corners, 2 modes | no negative slack | **miss**: setup -20.4 ps at SS in func on three scan input paths into the tiles; hold +14.3 ps at FF | `release_1_1`, `make flat-timing` | `8824ab6` |
-| Top clock skew, `trace_clk`, SS | sign-off's port skew | 40.8 ps over the registers, 26.4 ps at port registers | `release_1_1`, sign-off `clocks`, `make level-checks` | `8824ab6` |
-| Power at peak load | none stated | tile 16.47 mW, top 234.7 mW with the tiles and macros | `release_1_1`, sign-off `power` | `8824ab6` |
-| Static IR drop at peak, sign-off | tile 0.4%, top 2.0% | tile 0.29%, top 1.73% | `release_1_1`, sign-off `ir` | `8824ab6` |
-| Static IR drop at 1.25 times peak, top plus tile | 3% a rail | VDD 1.08%, VDD_PRB 0.96%, VSS 1.42% | `release_1_1`, `make ir-report` | `8824ab6` |
-| Clamp simulation, final netlist | every lane, status and scan output known | pass, 2,572 trace cycles | `release_1_1`, `make clamp-sim` | `8824ab6` |
-| Reset X check, final netlist | every output known after reset | pass, 40 control bits known, both reset orders | `release_1_1`, `make reset-x-sim` | `8824ab6` |
-| Scan shift, every chain | all chains flush | tile 4 of 4, top 33 of 33 | `release_1_1`, `make tile-scan-sim top-scan-sim` | `8824ab6` |
-| SLVT share | at most 25% a level | tile 0%, top 3.77% | `release_1_1`, `make level-checks` | `8824ab6` |
-| Channels between tiles | at most 12 um | 9.882 um | `release_1_1`, `make level-checks` | `8824ab6` |
-| Placed cells | about 219,000 | 235,944 in the tiles and 25,771 at the top | `release_1_1`, sign-off figures | `8824ab6` |
-| Die | about 410 x 312 um | 374.544 x 290.790 um, frozen | `release_1_1`, `make level-checks` | `8824ab6` |
-| Hand-off views | GDS, LEF, Liberty, netlist, plain SDC, SPEF, UPF | 21 files read back, 0 misses, manifest at `8824ab6` with a clean tree | `release_1_1`, `make handoff` | `8824ab6` |
+| Lane words in each 1,000 trace cycles | 1000 | 1000 | `release_1_2`, sign-off bench `workload` | `7500964` |
+| Fixed latency, pin to lane, less the delay | at most 10 cycles | 7 | `release_1_2`, sign-off bench `workload` | `7500964` |
+| Mutants caught, all modules | 26 of 30 | 30 of 30 | `release_1_2`, sign-off `mutants` | `7500964` |
+| Mutants caught, control logic | 14 of 20 | 19 of 20, the survivor proved equivalent | `release_1_2`, sign-off `mutants`; `make mutant-proofs` in CI | `7500964` |
+| RTL line and branch coverage | 90% each | 99.3% and 98.3% | `release_1_2`, sign-off `coverage` | `7500964` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `release_1_2`, `signoff run` | `7500964` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `release_1_2`, `signoff run` | `7500964` |
+| Tile setup at SS and hold at FF, routed | no negative slack | +48.1 ps and +16.1 ps | `release_1_2`, sign-off `slack` | `7500964` |
+| Top setup at SS and hold at FF, routed | no negative slack | +105.9 ps and +10.3 ps | `release_1_2`, sign-off `slack` | `7500964` |
+| Flat timing across both levels, 3 corners, 2 modes | 10 ps of setup at SS and of hold at FF | setup +98.1 ps at SS, hold +10.6 ps at FF | `release_1_2`, `make flat-timing` | `7500964` |
+| Flat against each level alone, five worst setup paths | measured | within 5.9 to 7.7 ps of the top's own timing | `release_1_2`, `make level-gap` | `7500964` |
+| Slew at the tile pins, SS | 320 ps | 205.2 ps, load 19.4 fF against 92.16 fF | `release_1_2`, `make tile-pins` | `7500964` |
+| Shift endpoints that OpenSTA leaves untimed | none | 0 at both levels, from the hand-off SDC and from constraints/ | `release_1_2`, `make handoff` | `7500964` |
+| Top clock skew, `trace_clk`, SS | sign-off's port skew | 38.4 ps over the registers, 19.5 ps at port registers | `release_1_2`, sign-off `clocks`, `make level-checks` | `7500964` |
+| Power at peak load | none stated | tile 16.47 mW, top 234.6 mW with the tiles and macros | `release_1_2`, sign-off `power` | `7500964` |
+| Static IR drop at peak, sign-off | tile 0.4%, top 2.0% | tile 0.29%, top 1.73% | `release_1_2`, sign-off `ir` | `7500964` |
+| Static IR drop at 1.25 times peak, top plus tile, workload power | 3% a rail | VDD 1.50%, VDD_PRB 1.11%, VSS 1.46% | `release_1_2`, `make ir-report` | `7500964` |
+| Clamp simulation, final netlist | every lane, status and scan output known | pass, 2,572 trace cycles | `release_1_2`, `make clamp-sim` | `7500964` |
+| Reset X check, final netlist | every output known after reset | pass, 40 control bits known, both reset orders | `release_1_2`, `make reset-x-sim` | `7500964` |
+| Scan shift, every chain | all chains flush | tile 4 of 4, top 33 of 33 | `release_1_2`, `make tile-scan-sim top-scan-sim` | `7500964` |
+| SLVT share | at most 25% a level | tile 0%, top 3.78% | `release_1_2`, `make level-checks` | `7500964` |
+| Channels between tiles | at most 12 um | 9.882 um | `release_1_2`, `make level-checks` | `7500964` |
+| Placed cells | about 219,000 | 235,944 in the tiles and 25,578 at the top | `release_1_2`, sign-off figures | `7500964` |
+| Die | about 410 x 312 um | 374.544 x 290.790 um, frozen | `release_1_2`, `make level-checks` | `7500964` |
+| Hand-off views | GDS, LEF, Liberty, netlist, plain SDC, SPEF, UPF | 21 files read back, 0 misses, manifest at `7500964` with a clean tree | `release_1_2`, `make handoff` | `7500964` |
 
 The two IR figures count different loads. Sign-off's `ir` feeds the top at the 1,008 feed
 points of its 48 bumps and counts each tile at its own sign-off peak, each SRAM at its
 Liberty power plus the 4 mW that the limits add (about 9.6 mW, against the
 specification's 4 mW) and the top's cells at their power under the simulated workload.
-`make ir-report` feeds the top at the same points, takes each tile at 1.25 times its
-sign-off peak, each SRAM at 1.25 times the specification's 4 mW and the top's cells at
-1.25 times the timer's power at an assumed peak activity, and adds the tile's own drop
-from its M6 pins. Given sign-off's loads, the own analysis matches sign-off within
-0.02 mV at every supply pin (runs/ir_final.rst, on the databases of `release_1_0`).
-Sign-off's configuration is kept as it is. At the same load scale its SRAM load makes its
-figure the higher one, but the timer's power understates the top's cells on VDD (11.3 mW
-against 19.9 mW under the workload in `release_1_0`), and with the workload's cell power
-at 1.25 times peak the own analysis reads VDD 1.95% in `release_1_0`, above sign-off's
-figure and inside the 3% limit.
+`make ir-report` feeds the top at the same points and takes every standard cell of both
+levels at 1.25 times its power under the workload, from the sign-off runs'
+power/instances.tsv, each tile at 1.25 times its sign-off peak and each SRAM at 1.25 times
+the specification's 4 mW, and adds the tile's own drop from its M6 pins. It stops when a
+sign-off power file is missing. `IR_POWER=timer` takes the timer's power at an assumed
+activity instead, for comparison only. Given sign-off's loads, the own analysis matches
+sign-off within 0.02 mV at every supply pin of the top (runs/ir_final.rst, on the
+databases of `release_1_0`) and within 0.001 mV at every pin of the tile
+(runs/ir_tile_trace.rst, on those of `release_1_1`).
 
 ## Status
 
@@ -99,26 +102,30 @@ Closed:
   netlists with and without supply pins, SPEF, plain SDC for each level and mode and the
   UPF (with the strip buffers in `PD_PRB`), with a manifest and a check that reads every
   view back.
-- The project's own checks, each with a spoiled input that it must fail: flat timing,
-  SLVT share, outlines, channels, latency, skew and clock-pin slew (scripts/checks), the
+- The project's own checks, each with a spoiled input that it must fail: flat timing
+  with its 10 ps margins, the slew and load at the tile pins, SLVT share, outlines,
+  channels, latency, skew and clock-pin slew (scripts/checks), the tile view check, the
   scan shift simulation of both levels (scripts/scan), the four-state clamp and reset
-  simulations (scripts/xsim), and the IR drop of each rail at 1.25 times peak with the
-  tile's and the top's shares summed (scripts/ir).
+  simulations (scripts/xsim), and the IR drop of each rail at 1.25 times peak with every
+  cell at its power under the workload and the tile's and the top's shares summed
+  (scripts/ir). `make level-gap` measures flat timing against each level alone on the
+  worst paths.
+- Slew and load limits at both levels, derived in the plan, and tile views whose input
+  checks follow the input's slew and whose pins state their limits. The top's repair and
+  sign-off judge the nets into the tile pins, and flat timing reads the worst paths
+  within 8 ps of the top's own timing (runs/release_1_2.rst).
+- Shift mode holds `scan_en` at the scan flops, so OpenSTA times the registers behind the
+  clock gates with the mode files and with the hand-off SDC alike (integration notes,
+  Scan mode).
 
 Open and known limits:
 
-- Flat timing misses setup at SS in func by 20.4 ps (TNS -25.7 ps) on three paths from
-  the top's `scan_in` ports into the tiles' scan chains (runs/release_1_1.rst,
-  signoff/pending). The top drives 13 tile scan inputs with up to 641 ps of slew, which
-  the tile's Liberty view neither limits nor models, so sign-off passes the top. The
-  fix, a slew limit on the tile pins that the top's repair and sign-off see, is not yet
-  built. Release 1.1 is not signed off until it is.
-- The own IR analysis takes the top's cells at the timer's power, which on VDD is about
-  half of their power under the workload. With the workload's power it reads VDD 1.95%
-  at 1.25 times peak on the databases of `release_1_0` (runs/ir_final.rst).
-- The tile's own IR run spreads its load by the timer's power and read 1.16 mV at peak
-  where sign-off's tile run read 1.96 mV, on the databases of `release_1_0`. That
-  difference was not traced.
+- Flat hold at FF is +10.6 ps in both modes, on the read address of the SRAM of delay
+  line 6, 0.6 ps above the 10 ps margin. The top's ECO repairs hold to 16 ps, and routing
+  every net again took 5.7 ps of it back in `release_1_2` (1.7 ps in `release_1_1`).
+- The tile views state a 320 ps limit on the clock pin as on every input, but their clock
+  arcs are written at an ideal edge. The tree's slew at the tile pins (62.3 ps at SS) is
+  judged by sign-off's clock checks, and flat timing sees what it costs.
 - The source UPF is written for the RTL and lists only the tiles in `PD_PRB`. The
   hand-off UPF lists the strip buffers too. No tool of the flow reads UPF 2.1, so the
   hand-off check compares names only.
@@ -152,8 +159,11 @@ two streams side by side:
 
 `make signoff` builds both levels to GDS, each with its ECO stage on the routed database
 (`make tile-eco`, `make top-eco`), then writes and reads back the hand-off views, runs
-`signoff run` on `pcn_tile` and then `pcn_top`, the flat timing, the level figures, the
-scan shift simulations of both levels, the slew of the top's `scan_en` tree with routed
+`signoff run` on `pcn_tile` and then `pcn_top`, the flat timing with its margins of 10 ps,
+the gap between flat timing and each level alone on the five worst setup paths
+(`make level-gap`), the level figures, the slew and load at the tiles' pins
+(`make tile-pins`), the view check on views without pin limits, which must fail, the scan
+shift simulations of both levels, the slew of the top's `scan_en` tree with routed
 parasitics, the clamp and reset simulations on the final netlist and the IR report of
 both levels, and fails on any miss. The hand-off comes first, so that its manifest names
 the commit before `SIGNOFF_RECORD=--record` writes the sign-off figures into
@@ -164,6 +174,8 @@ runs/signoff.csv. A run takes about four hours and runs outside CI.
 `make handoff` builds the hand-off views into build/handoff/ from the final databases
 (the ECO variant of each level) and reads each back with `make handoff-check`.
 MANIFEST.tsv there lists every file with the commit and the database that made it. The
+Liberty views time each input check against the input's slew and state a slew limit on
+every input and a load limit on every output, the ends of their tables. The
 constraints are plain SDC, one file for each level and mode, generated from the final
 database by scripts/handoff/write_sdc.tcl. The check refuses any command outside SDC 2.1
 in them and times each level in each mode at SS and FF from them and from constraints/,
