@@ -400,12 +400,14 @@ from the load.
 Not checked
 -----------
 
-- The tile's load is spread by OpenSTA power at assumed peak activity, not by the
-  workload's own power of each instance. The tile's sign-off run reads 1.96 mV on its
-  VDD at peak, at the same clock leaf buffer where this analysis reads 1.16 mV at 1.0
-  times peak (1.45 mV at 1.25). That difference was not traced.
-- By default the top's cells also take the timer's power, which puts 11.3 mW on VDD where
-  the workload puts 19.9 mW (section Sign-off's figure).
+- The tile's load was spread by OpenSTA power at assumed peak activity, not by the
+  workload's own power of each instance. The tile's sign-off run read 1.96 mV on its
+  VDD at peak, at the same clock leaf buffer where this analysis read 1.16 mV at 1.0
+  times peak (1.45 mV at 1.25). runs/ir_tile_trace.rst traced the difference to the
+  load spread, and the analysis now takes each cell at its workload power.
+- In this run the top's cells took the timer's power by default, which put 11.3 mW on VDD
+  where the workload puts 19.9 mW (section Sign-off's figure). The workload's power is
+  now the default.
 - Each SRAM takes one figure here. Sign-off's own figures (9.569 to 9.588 mW) were not
   given to this analysis, which leaves the differences of up to 0.015 mV at the SRAM pins.
 - The top solver reports each macro at its pins. Current spread inside the tile under
