@@ -262,7 +262,7 @@ The SRAM clock pins are taken off the tree before it is built, since the builder
 on the macro tree with the tile pins, which clocked the SRAMs 150 ps before their
 registers. Afterwards each pin gets a BUFx12 of its own beside it, driven from the
 nearest leaf of the tree below its delay line's clock gate. The trees of run
-``release_1_1`` are these. Neither ECO stage adds or moves a clock cell, and the tile's
+``release_1_2`` are these. Neither ECO stage adds or moves a clock cell, and the tile's
 trees are those of release 1.0.
 
 .. list-table::
@@ -287,7 +287,7 @@ trees are those of release 1.0.
    * - top
      - ``trace_clk`` registers
      - 1,569 flops
-     - 176, behind 3 delay buffers
+     - 170, behind 3 delay buffers
      - 6 to 7
    * - top
      - ``trace_clk`` tile pins and delay-line gates
@@ -302,13 +302,13 @@ trees are those of release 1.0.
      - 35
      - 2 to 3
 
-In all the tile has 427 BUFx12 on ``trace_clk`` and 265 dummy loads. The top has 359 on
-``trace_clk`` with 232 dummy loads, and 35 on ``fabric_clk`` with 26. The long wire from
-the ``trace_clk`` port was repaired with two more buffers (``BUFx6f_ASAP7_75t_SL`` and
+In all the tile has 427 BUFx12 on ``trace_clk`` and 265 dummy loads. The top has 353 on
+``trace_clk`` with 232 dummy loads, and 36 on ``fabric_clk`` with 28. The long wire from
+the ``trace_clk`` port was repaired with two more buffers (``BUFx10_ASAP7_75t_SL`` and
 ``BUFx12f_ASAP7_75t_SL``) ahead of both trees.
 
 The latencies below are the mean of early and late arrival at each clock pin, in ps, as
-the level checks of run ``release_1_1`` read them. Shift mode gives the same figures.
+the level checks of run ``release_1_2`` read them. Shift mode gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -322,25 +322,25 @@ the level checks of run ``release_1_1`` read them. Shift mode gives the same fig
      - 147.0 to 165.7, mean 155.0, skew 18.7
      - 115.4 to 135.9, mean 123.1, skew 20.5
    * - Top, ``trace_clk``, 2,593 registers
-     - 391.0 to 431.8, mean 404.6, skew 40.8
-     - 291.7 to 325.9, mean 304.8, skew 34.2
-     - 235.8 to 267.3, mean 248.9, skew 31.5
+     - 386.6 to 425.0, mean 400.2, skew 38.4
+     - 290.5 to 325.0, mean 301.6, skew 34.5
+     - 235.2 to 268.6, mean 246.1, skew 33.4
    * - Top, 8 tile clock pins
-     - 216.9 to 224.7
-     - 168.7 to 174.7
-     - 141.8 to 147.3
+     - 210.2 to 219.4
+     - 163.1 to 171.3
+     - 136.5 to 144.1
    * - Top, 16 SRAM clock pins
-     - 435.9 to 478.0
-     - 325.7 to 360.9
-     - 263.3 to 295.5
+     - 434.7 to 472.0
+     - 324.1 to 356.9
+     - 261.7 to 292.4
    * - Top, ``fabric_clk``, 359 registers
-     - 123.3 to 128.4, mean 125.7, skew 5.1
-     - 89.9 to 94.9, mean 92.4, skew 5.0
-     - 70.8 to 76.1, mean 73.4, skew 5.3
+     - 121.8 to 129.1, mean 125.9, skew 7.2
+     - 89.0 to 95.6, mean 92.4, skew 6.6
+     - 70.3 to 76.7, mean 73.5, skew 6.4
 
 The margins that follow from the trees are derived below at SS, from the two tables
 above and the tile's slow Liberty view. The last two rows are sign-off's. Every figure is
-of run ``release_1_1``.
+of run ``release_1_2``.
 
 .. list-table::
    :header-rows: 1
@@ -349,33 +349,33 @@ of run ``release_1_1``.
      - Built
      - Derivation
    * - Tile clock pins against the view
-     - 179.9 to 187.7 ps before the top's mean
+     - 180.8 to 190.0 ps before the top's mean
      - The view puts 171.4 to 200.0 ps (rising edge) between the tile's clock pin and
-       its flops, so in the view the tile's flops fall at 388 to 425 ps, within 3 ps of
+       its flops, so in the view the tile's flops fall at 382 to 419 ps, within 5 ps of
        the top's register range.
    * - Tile flops in the flat design
-     - about 418 to 446 ps, 13 to 42 ps after the top's mean
+     - about 411 to 441 ps, 11 to 41 ps after the top's mean
      - Pin latency plus the tile's own tree. The view carries neither the derates nor
        the slew at the clock pin, and the tile's tree is 20 to 30 ps slower than the
        view says. The probe ports are timed from the top's mean, and flat timing sees the
        difference at the probe inputs (Port budgets).
    * - SRAM clock pins
-     - 31 to 73 ps after the top's mean
+     - 34 to 72 ps after the top's mean
      - A late SRAM clock makes hold harder on the SRAM inputs. Hold repair gives their
        clock pins 28 ps of hold uncertainty, the clock's 8 ps and 20 ps for the
        difference between estimated and routed wires into the inputs, and then sets the
        8 ps back.
    * - Clock cost of a register pair
-     - tile 20.7 + 22.2 ps, top 40.8 + 43.2 ps
+     - tile 20.7 + 22.2 ps, top 38.4 + 42.5 ps
      - Spread of the tree plus the 5% early and late derates on the clock paths the two
        registers do not share, at most 10% of the largest latency. The budget set 30 ps
        for this. Sign-off's setup slack contains both, and is the margin left (Estimates).
    * - Port register skew
-     - tile 12.8 ps, top 15.0 ps on ``trace_clk`` and 2.7 ps on ``fabric_clk``
+     - tile 12.8 ps, top 13.6 ps on ``trace_clk`` and 4.0 ps on ``fabric_clk``
      - Worst corner of each, against sign-off's 50 ps (200 ps on ``fabric_clk``). The
        sign-off settings give no limit on the skew of the whole tree.
    * - Clock pin slew at TT
-     - tile 18.8 ps, top 34.4 ps
+     - tile 18.8 ps, top 53.2 ps
      - Against sign-off's 60 ps
 
 Hold is signed off with 8 ps of uncertainty on both clocks, and the flow repairs hold to
@@ -478,7 +478,7 @@ Sizes as built
 
 The top's outline follows from the tile's LEF. Widths are rounded to 0.432 um, where the
 sites (0.054 um) and the M5 tracks (0.048 um) line up, and heights to whole rows of
-0.27 um. The table sets the built figures of run ``release_1_1`` against the plan.
+0.27 um. The table sets the built figures of run ``release_1_2`` against the plan.
 Positions are the lower left corner in um, with tile index ``t`` counted 0 to 3 in each
 row.
 
@@ -568,10 +568,10 @@ middle of the inner edge of each tile. The control units (``pcn_ahb_slave``,
 ``pcn_regs``, ``pcn_pwr_ctrl``) and the clock entry sit at the west end.
 The 513 output pins are spread along the east edge. The output registers of
 ``pcn_lane_out`` are left to the timing-driven placer, which puts each tile's 64
-registers near its delay line, between x = 88 and 371 um in run ``release_1_1``. A
+registers near its delay line, between x = 87 and 371 um in run ``release_1_2``. A
 fence that held them within 6 um of the east edge (run ``top_lane_fence``) gave a more
 even clock-to-output across the bus, but cost 34 ps of setup at placement, and the lane
-ports meet their budget with 141.8 ps to spare without it (``release_1_1``). Port skew
+ports meet their budget with 185.3 ps to spare without it (``release_1_2``). Port skew
 is within its limit either way.
 
 The spine holds about 6,900 cells and the eight macros, some 3,000 um² in 41,000 um².
@@ -634,7 +634,7 @@ Each tile leaves a third of its M6 tracks free for the top. Midway between each 
 its M6 supply straps, and beyond the outer pair at each edge, 30 adjacent tracks
 (1.92 um) form a band that the tile leaves empty and its abstract shows open. The bands
 repeat at the 5.76 um strap pitch and run across the whole tile width. The tile of run
-``release_1_1`` has 16 of them, 14 between its 15 strap pairs and one beyond each outer
+``release_1_2`` has 16 of them, 14 between its 15 strap pairs and one beyond each outer
 pair, all 1.92 um wide. The count was 15 before the strap pairs were centred on the
 core, which moved the bands 3.136 um towards the lane pins and made room for a sixteenth
 at the probe edge. The VDD_PRB and VSS straps of the tile run between the bands. The
@@ -733,8 +733,10 @@ Every minimum input delay is 0 at the top. The tile closes hold on its probe pin
 carries neither the derates of the tile's own clock and data paths nor the slew at its
 clock pin, so flat timing reads the probe hold worse than the view does. The strip buffer
 is therefore an ``HB4xp67_ASAP7_75t_L``, which takes about 27 ps at FF, and 19 ps are kept
-as margin. In run ``release_1_1`` flat timing reads +16.1 ps of hold at FF at the probe
-pins (``probe[11]`` of tile 0), and +14.3 ps at the worst endpoint of the whole design.
+as margin. In run ``release_1_2`` flat timing reads +17.7 ps of hold at FF at the probe
+pins (``probe[11]`` of tile 0), and +10.6 ps at the worst endpoint of the whole design,
+the read address of the SRAM of delay line 6
+(``u_delay_line_6.u_delay_ram.u_regfile/raddr_in[4]``).
 The buffer's extra 30 to 50 ps at SS come out of the probe paths' setup slack.
 
 Slew and load limits
@@ -794,7 +796,10 @@ and sign-off's electrical check judges them.
 
 Our own check ``make tile-pins`` tables the worst slew at the tiles' input pins and the
 worst load on their outputs, at SS on the top's sign-off run, and fails any pin over its
-limit. It fails on run ``release_1_1`` with the three pin kinds above.
+limit. It fails on run ``release_1_1`` with the three pin kinds above. On run
+``release_1_2`` every pin is within its limit, the worst input being ``u_tile_6/cfg_shift``
+at 205.2 ps and the worst ``scan_in`` at 180.9 ps, and flat timing reads +98.1 ps of setup
+at SS and +10.6 ps of hold at FF.
 
 Power
 -----
@@ -849,7 +854,7 @@ on M4 and M6, and the router may also use the free M7 tracks.
 The signal layers are M1 to M6 in the tile and M1 to M7 at the top. M8 and M9 carry power
 only.
 
-The straps as built in run ``release_1_1`` are listed below. Except on M1, M2 and M9,
+The straps as built in run ``release_1_2`` are listed below. Except on M1, M2 and M9,
 an entry is a supply strap and a VSS strap side by side, with the gap between them, and
 the pair repeats at the pitch given. The VDD area of the top is the spine, the end
 columns and the channels.
@@ -947,8 +952,9 @@ The macro abstract carries no power, and each macro is counted at the specificat
 4 mW. The drop is first analysed at the floorplan with the bumps as sources, before
 routing.
 
-On the routed top of the release run ``release_1_1`` the analysis takes each tile at 1.25
-times its sign-off peak (20.59 mW) and each SRAM at 5 mW. Each bump feeds the M9 straps of
+On the routed top of the release run ``release_1_2`` the analysis takes each tile at 1.25
+times its sign-off peak (20.59 mW), each SRAM at 5 mW and the top's own cells at their
+power under the workload. Each bump feeds the M9 straps of
 its net under its pad, at the points counted below. The tile's own drop from its M6 pins
 is added to the top's on each rail (run record Static IR drop of both levels).
 
@@ -965,23 +971,24 @@ is added to the top's on each rail (run record Static IR drop of both levels).
    * - VDD
      - 8
      - 160
-     - 56.47
-     - 7.54 mV, 1.08%
-     - 1.42%
-     - Clock buffer just east of the north SRAM of tile 2 (250.6, 173.6)
+     - 65.08
+     - 10.50 mV, 1.50%
+     - 1.00%
+     - Clock buffer below the south SRAM of tile 7, on the gated clock of delay line 7
+       (332.9, 98.5)
    * - VDD_PRB
      - 16
      - 328
-     - 172.50
+     - 172.41
      - 5.23 mV, 0.75%
      - 1.75%
      - Supply pin of ``u_tile_5`` (144.3, 50.6)
    * - VSS
      - 24
      - 520
-     - 228.97
-     - 8.60 mV, 1.23%
-     - 1.27%
+     - 237.49
+     - 7.87 mV, 1.12%
+     - 1.38%
      - Clock gate buffer of delay line 6, beside the south SRAM of tile 6 (250.6, 105.3)
 
 Test
@@ -1046,28 +1053,28 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
    * - Placed cells a tile
      - 26,000
      - 25,492 at K = 7, 29,493 routed
-     - ``tile_k7_lvt_rvt``, ``release_1_1``
+     - ``tile_k7_lvt_rvt``, ``release_1_2``
    * - Tile size at 52%
      - 85 x 100 um
      - 76.1 x 89.1 um
      - ``tile_k7_lvt_rvt``
    * - Top cells
      - about 15,100 (below)
-     - 22,353 and 5,302 taps placed, 25,771 routed, of which 8,192 strip buffers
-     - ``top_trial_place``, ``release_1_1``
+     - 22,353 and 5,302 taps placed, 25,578 routed, of which 8,192 strip buffers
+     - ``top_trial_place``, ``release_1_2``
    * - Cells of the whole design
      - about 219,000 (specification), 226,000 placed before the clock trees (below)
-     - 261,715 routed, 25,771 at the top and 29,493 in each tile, taps, fill and decap
+     - 261,522 routed, 25,578 at the top and 29,493 in each tile, taps, fill and decap
        not counted
-     - ``release_1_1``
+     - ``release_1_2``
    * - Lane repeaters
      - about 800
      - not measured
      -
    * - SLVT share
      - at most 25% at each level
-     - tile 0% (10,463 LVT, 19,030 RVT), top 3.77% (972 of 25,771)
-     - ``release_1_1``
+     - tile 0% (10,463 LVT, 19,030 RVT), top 3.78% (966 of 25,578)
+     - ``release_1_2``
    * - Die size
      - 410 x 312 um
      - 374.5 x 290.8 um, fixed at RTL freeze
@@ -1075,58 +1082,56 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
    * - Channels between tiles
      - 10 um, at most 12 um
      - 9.882 um
-     - ``release_1_1``
+     - ``release_1_2``
    * - Scan flop clock-to-output and setup
      - 140 ps
      - not measured separately, and covered by the tile's setup slack (below)
-     - ``release_1_1``
+     - ``release_1_2``
    * - OCV on the non-common clock paths
      - 30 ps
-     - Tree spread at SS of 20.7 ps in the tile and 40.8 ps on the top's ``trace_clk``,
-       and derates on the unshared clock paths of at most 22.2 and 43.2 ps (Trees as
+     - Tree spread at SS of 20.7 ps in the tile and 38.4 ps on the top's ``trace_clk``,
+       and derates on the unshared clock paths of at most 22.2 and 42.5 ps (Trees as
        built)
-     - ``release_1_1``
+     - ``release_1_2``
    * - Setup at SS and hold at FF, signed off
      - 0 or more, with 30 ps and 8 ps of uncertainty
-     - tile +48.1 and +16.1 ps, top +134.6 and +14.3 ps. Flat timing across both levels
-       reads +14.3 ps of hold, and +16.1 ps at the probe pins (Port budgets). It misses
-       setup at SS in func mode by up to 20.4 ps on three scan input paths into the
-       tiles, the worst from ``scan_in[29]`` into ``scan_in[1]`` of tile 7, where the
-       tile's ECO put a hold buffer (Slew and load limits).
-     - ``release_1_1``
+     - tile +48.1 and +16.1 ps, top +105.9 and +10.3 ps. Flat timing across both levels
+       reads +98.1 ps of setup and +10.6 ps of hold, and +17.7 ps of hold at the probe
+       pins (Port budgets).
+     - ``release_1_2``
    * - Longest wire stage
      - 380 um, 320 ps
      - +193 ps of setup slack with ideal clocks. As built the output registers sit by
        their delay lines, and the longest runs are from those of tiles 0 and 4
-       (x = 88 to 106 um) to the east edge, about 270 to 290 um. The worst lane
-       (``trace_lane[38]``, from tile 0) meets the 400 ps output delay with +141.8 ps
-       at SS, and the output registers' data inputs have +286 ps or more.
-     - ``top_trial_place``, ``release_1_1``
+       (x = 87 to 105 um) to the east edge, about 270 to 290 um. The worst lane
+       (``trace_lane[6]``, from tile 0) meets the 400 ps output delay with +185.3 ps
+       at SS, and the output registers' data inputs have +258 ps or more.
+     - ``top_trial_place``, ``release_1_2``
    * - Tile power at peak
      - 12.8 mW (16 mW at 1.25 times peak)
      - 16.47 mW at the typical corner, over the workload's toggle phase
-     - ``release_1_1``
+     - ``release_1_2``
    * - Top power on VDD
      - 50 mW at 1.25 times peak, macros included
-     - 234.7 mW at peak in all, of which sign-off counts 208.4 mW in the tiles and
-       macros and 26.3 mW in the top's own cells
-     - ``release_1_1``
+     - 234.6 mW at peak in all, of which sign-off counts 208.4 mW in the tiles and
+       macros and 26.2 mW in the top's own cells
+     - ``release_1_2``
    * - Load at 1.25 times peak
      - VDD_PRB 128 mW, VDD 50 mW
-     - VDD_PRB 172.50 mW (164.7 mW in the tiles, 7.8 mW in the probe strips), VDD
-       56.47 mW (40 mW in the SRAMs, 16.5 mW in the top's cells)
-     - ``release_1_1``
+     - VDD_PRB 172.41 mW (164.7 mW in the tiles, 7.7 mW in the probe strips), VDD
+       65.08 mW (40 mW in the SRAMs, 25.1 mW in the top's cells)
+     - ``release_1_2``
    * - Static drop
      - top 2.5% on each rail at 1.25 times peak, tile 0.4% at peak
-     - at 1.25 times peak, top VDD 1.08%, VDD_PRB 0.75%, VSS 1.23% (IR budget), tile
-       0.21% on its VDD and 0.20% on VSS, summed VDD_PRB 0.96% and VSS 1.42%. At peak,
-       sign-off reads the top at 1.73% (on VSS) and the tile at 0.29%.
-     - ``release_1_1``
+     - at 1.25 times peak, top VDD 1.50%, VDD_PRB 0.75%, VSS 1.12% (IR budget), tile
+       0.36% on its VDD and 0.34% on VSS, summed VDD_PRB 1.11% and VSS 1.46%. At peak,
+       sign-off reads the top at 1.73% (12.1 mV, on VSS) and the tile at 0.29%.
+     - ``release_1_2``
    * - Macro power and timing
      - 4 mW, typical timing
-     - 5.56 to 5.58 mW at peak in sign-off's power, from the macro's Liberty. Timing
+     - 5.57 to 5.59 mW at peak in sign-off's power, from the macro's Liberty. Timing
        stays an estimate.
-     - ``release_1_1``
+     - ``release_1_2``
 
 The cells of the top come to about 15,100 in all:
 
