@@ -229,6 +229,27 @@ and DRC are counted only after routing.
      - 0
      - 25,771 cells, 54.9%, 3.77% SLVT, IR 1.73% at peak
      - release_1_1.rst, tile_hold_eco.rst
+   * - ``shift_sdc_trial``
+     - both levels, sign-off's timing checks on the ``release_1_1`` databases with the new
+       shift SDC
+     - sign-off ``sdc``, ``exceptions``, ``constrained``, ``electrical``
+     - not timed
+     - not timed
+     - not timed
+     - as ``release_1_1``
+     - as ``release_1_1``
+     - tile ``sdc`` failed on the ``scan_en`` shift budget, then passed with the scan budget
+     - release_1_2.rst
+   * - ``top_slew_trial``
+     - top with the slew limits and new views on the 1.1 tile, repair to 0 ps of setup
+     - detailed route
+     - +68.9 at the tile scan inputs (global route +0.1)
+     - 0
+     - not timed
+     - 0
+     - not checked
+     - the top's repair margin of 20 ps
+     - release_1_2.rst
    * - ``release_1_2``
      - both levels, ``make signoff`` from an empty build folder, commit ``7500964``
      - GDS, SIGNOFF PASS at both levels, every own check passes, flat timing within its 10 ps margins

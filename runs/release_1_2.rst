@@ -31,6 +31,23 @@ Changes against ``release_1_1``
 - The ECO stages of both levels share flow/common/eco_reroute.tcl. The tile's databases
   are the same bit for bit as in ``release_1_1``, from placement to the ECO.
 
+Trials before the run
+---------------------
+
+Two trials on the databases of ``release_1_1`` decided parts of the change.
+
+- ``shift_sdc_trial``: ``signoff run --only sdc,exceptions,constrained,electrical,slack``
+  on both levels with the new shift SDC. The tile failed ``sdc`` once, because its free
+  ``scan_en`` port kept the 0.5 ns control budget where shift asks for 5 ns
+  (``fail input_delay/shift: scan_en: [0, 0.5] ns``). The port now takes the scan budget
+  in shift, and both levels then passed ``sdc``, ``exceptions`` and ``constrained``. The
+  top's ``electrical`` run also showed a 60 ps clock-pin limit failing at
+  ``u_tile_0/trace_clk`` (67.7 ps at SS), so the views give the clock pin 320 ps too.
+- ``top_slew_trial``: the top rebuilt with the new limits and views on the 1.1 tile and
+  repair aiming for 0 ps of setup, to routing. Global route read the scan inputs into
+  the tiles at -17.7 ps before repair and +0.1 ps after, and the routed top at +68.9 ps
+  (``u_tile_3/scan_in[3]``). The release run aims repair at 20 ps for that reason.
+
 Sign-off
 --------
 
@@ -252,7 +269,8 @@ Own checks
 ----------
 
 The layout picture runs/release_1_2.png, drawn by flow/pcn_top/layout_image.py, is the
-top's final database.
+top's final database. The tile's picture stays runs/tile_eco.png, since the tile's ECO
+database of this run is the same bit for bit as the one it was drawn from.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,8 @@ delay-line SRAM macros and the lane output registers.
 The picture is the routed top of release 1.2 (run `release_1_2`): the eight tiles as
 hardened blocks in two rows, the eight SRAM macros in the spine under their tiles' lane
 pins, the spine's cells and fill in green with the flops darker, and the probe buffer
-strips along the north and south edges.
+strips along the north and south edges. runs/tile_eco.png is the tile's final database,
+the same bit for bit in `release_1_1` and `release_1_2`.
 
 ## Releases
 
