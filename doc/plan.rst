@@ -378,9 +378,37 @@ of run ``release_1_2``.
      - tile 18.8 ps, top 53.2 ps
      - Against sign-off's 60 ps
 
+Hold margins
+~~~~~~~~~~~~
+
 Hold is signed off with 8 ps of uncertainty on both clocks, and the flow repairs hold to
-10 ps beyond that. The ECO stage of each level repairs it again on the routed database,
-to 20 ps in the tile and 16 ps at the top.
+10 ps beyond that after the tree and again at global route. The ECO stage of each level
+then repairs hold on the routed database against its own extraction and routes every
+net again, which takes some of that repair back. Its margin is the 10 ps that the level
+must keep at sign-off and in flat timing, plus the largest loss measured on that level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Loss measured (repaired, then read on the new routes)
+     - Flat timing against the level alone
+     - ECO margin
+   * - Tile
+     - 3.9 ps in ``release_1_2`` (20.0 ps repaired, +16.1 ps at sign-off); 0.9 ps in
+       trial ``eco_margin_12`` on the same routed tile (12.0 ps, +11.1 ps)
+     - 0 ps: flat timing of ``release_1_2`` read the tile's own paths at +16.1 ps in
+       every copy (shift, FF), the tile's sign-off figure
+     - 14 ps (10 + 3.9, rounded up)
+   * - Top
+     - 5.7 ps in ``release_1_2`` (16 ps, +10.3 ps), 1.7 ps in ``release_1_1``
+     - flat hold +10.6 ps against +10.3 ps alone in ``release_1_2``
+     - 16 ps (10 + 5.7, rounded up)
+
+Up to release 1.2 the tile's ECO repaired to 20 ps. A scan step from one flop's QN to the
+next flop's SI on the same clock branch has about 16 ps of hold without any cell
+(clock-to-output less the hold time and the uncertainty), so at 20 ps nearly every scan
+step and configuration shift took a delay cell (runs/hold_cells.rst).
 
 Resets
 ------
@@ -1007,7 +1035,14 @@ flops are on chains except these:
 The scan check lists each of these with its reason. Chains do not mix clocks.
 
 Each tile has four chains of 829 flops at K = 7 (run ``tile_k7_lvt_rvt``), declared as ``scan_in``
-and ``scan_out`` in the RTL so that the LEF and the RTL agree. The top has 32 chains on
+and ``scan_out`` in the RTL so that the LEF and the RTL agree. Each chain takes a strip of
+the tile, a quarter of its flops from west to east. It runs up the strip through the flops
+of the register tree and then down it one clock gate's flops after another, so that it
+changes clock branch about once for each gate in the strip, 17 to 22 times a chain. A
+step between branches shares less of the clock path, so more of the derates' spread
+counts against its hold; ordered by place alone, as up to release 1.2, the tile's chains
+took 892 delay cells on steps between branches (runs/hold_cells.rst). The crossings need no
+lock-up latch: the two branches are less than 15 ps apart, and a delay cell serves. The top has 32 chains on
 ``trace_clk``. Top chain ``4*t + c`` carries chain ``c`` of tile ``t`` through its clamp,
 together with a share of the ``trace_clk`` flops of the top.
 

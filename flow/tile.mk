@@ -151,6 +151,23 @@ tile-report: $(addprefix $(TILE_RESULTS)/,$(addsuffix .odb,$(TILE_REPORT_STAGES)
 	        $(TILE_ORFS) run RUN_SCRIPT=$(TILE_COMMON)/report_placed.tcl RUN_LOG_NAME_STEM=report_$$stage || exit 1; \
 	done
 
+# HOLD CELLS
+# Classes the delay cells of the final tile by the input they serve, on its
+# extraction, and those of the clock-tree stage on the placement estimate
+# (runs/hold_cells.rst), into $(TILE_WORK)/hold_cells/.
+TILE_HOLD := $(TILE_WORK)/hold_cells
+tile_hold_cells = HOLD_DB=$(1) HOLD_SDC=$(2) HOLD_SPEF=$(3) HOLD_OUT=$(TILE_HOLD)/$(4).tsv \
+    $(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/scripts/checks/hold_cells.tcl RUN_LOG_NAME_STEM=hold_cells_$(4)
+
+.PHONY: tile-hold-cells
+tile-hold-cells: $(TILE_ECO_RESULTS)/6_final.odb $(TILE_RESULTS)/4_cts.odb
+	@mkdir -p $(TILE_HOLD)
+	$(call tile_hold_cells,4_cts.odb,4_cts.sdc,,estimate)
+	$(call tile_hold_cells,../eco/6_final.odb,../eco/6_final.sdc,$(TILE_ECO_RESULTS)/6_final.spef,routed)
+	$(PYTHON) $(TILE_ROOT)/scripts/checks/hold_cells.py $(TILE_HOLD)/routed.tsv $(TILE_HOLD)/estimate.tsv \
+	    > $(TILE_HOLD)/hold_cells.rst
+	cat $(TILE_HOLD)/hold_cells.rst
+
 # VIEWS
 # Each view is written in a session of its own, the timing views one corner at
 # a time, from the flow SDC without driving cells. The abstract keeps the M6

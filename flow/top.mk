@@ -156,6 +156,23 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_FLOW)/fina
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 
+# HOLD CELLS
+# The top's hold delay cells by the input they serve, after the tree on the
+# placement estimate and in the final database on its extraction; the probe
+# strips' delay cells are placed by design and counted apart.
+TOP_HOLD := $(TOP_WORK)/hold_cells
+top_hold_cells = HOLD_DB=$(1) HOLD_SDC=$(2) HOLD_SPEF=$(3) HOLD_OUT=$(TOP_HOLD)/$(4).tsv HOLD_SKIP='prb*' \
+    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/checks/hold_cells.tcl RUN_LOG_NAME_STEM=hold_cells_$(4)
+
+.PHONY: top-hold-cells
+top-hold-cells: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/4_cts.odb
+	@mkdir -p $(TOP_HOLD)
+	$(call top_hold_cells,4_cts.odb,4_cts.sdc,,estimate)
+	$(call top_hold_cells,../eco/6_final.odb,../eco/6_final.sdc,$(TOP_ECO_RESULTS)/6_final.spef,routed)
+	$(PYTHON) $(TOP_ROOT)/scripts/checks/hold_cells.py $(TOP_HOLD)/routed.tsv $(TOP_HOLD)/estimate.tsv \
+	    > $(TOP_HOLD)/hold_cells.rst
+	cat $(TOP_HOLD)/hold_cells.rst
+
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TILE_GDS) $(TOP_FLOW)/merge_gds.py
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds ADDITIONAL_GDS= GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)'
 	set -o pipefail; $(TOP_PYTHON) $(TOP_FLOW)/merge_gds.py --top $(@D)/6_1_merged.gds --tile $(TOP_TILE_GDS) \

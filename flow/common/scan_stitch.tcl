@@ -156,39 +156,85 @@ proc scan_stitch::drive_output {port source} {
     [pin_of $buffer OUTPUT] connect $net
 }
 
-# Location order within one chain's strip: up the western half and down the
-# eastern half, in serpentine bands, so that both ends lie near the south edge.
-proc scan_stitch::order {flops} {
+# The clock branch of a scan flop: the clock gate whose output drives its clock
+# pin, or 'tree' for a flop on the clock port's own net. The tree is not built
+# yet, so the nets run straight from the port or the gate.
+proc scan_stitch::branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return open
+    }
+    foreach driver [drivers $net] {
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            return [$cell getName]
+        }
+    }
+    return tree
+}
+
+# Serpentine over flops {inst x y}, in bands of band_height: upward, or
+# downward, with the direction along x turning at each band.
+proc scan_stitch::serpentine {flops direction} {
     variable band_height
     set band [expr {$band_height * [dbu]}]
-
-    set by_x [lsort -integer -index 1 $flops]
-    set half [expr {[llength $by_x] / 2}]
-    set west [lrange $by_x 0 [expr {$half - 1}]]
-    set east [lrange $by_x $half end]
-
+    set bands {}
+    foreach flop $flops {
+        lassign $flop inst x y
+        dict lappend bands [expr {int($y / $band)}] $flop
+    }
+    set keys [lsort -integer [dict keys $bands]]
+    if {$direction eq "down"} {
+        set keys [lreverse $keys]
+    }
     set result {}
-    foreach side [list $west $east] direction {up down} {
-        set bands {}
-        foreach flop $side {
-            lassign $flop inst x y
-            dict lappend bands [expr {int($y / $band)}] $flop
+    set step 0
+    foreach key $keys {
+        set row [lsort -integer -index 1 [dict get $bands $key]]
+        if {$step % 2} {
+            set row [lreverse $row]
         }
-        set keys [lsort -integer [dict keys $bands]]
-        if {$direction eq "down"} {
-            set keys [lreverse $keys]
+        lappend result {*}$row
+        incr step
+    }
+    return $result
+}
+
+# Order within one chain's strip. Scan data from QN to SI has no cell between
+# the flops, so its hold margin is the clock-to-output less the skew between
+# the two clock pins; a step between two clock branches has less common clock
+# path and more of the derates' spread, and needed a hold delay cell for most
+# such steps (runs/hold_cells.rst). The chain therefore runs up the strip
+# through the flops of the register tree, then down it one clock gate's flops
+# after another, the gates taken from north to south by the mean height of
+# their flops, so that it changes branch about once for each gate and both
+# ends lie near the south edge.
+proc scan_stitch::order {flops} {
+    set tree {}
+    set gated [dict create]
+    foreach flop $flops {
+        set key [branch [lindex $flop 0]]
+        if {$key eq "tree"} {
+            lappend tree $flop
+        } else {
+            dict lappend gated $key $flop
         }
-        set step 0
-        foreach key $keys {
-            set row [lsort -integer -index 1 [dict get $bands $key]]
-            if {$step % 2} {
-                set row [lreverse $row]
-            }
-            foreach flop $row {
-                lappend result [lindex $flop 0]
-            }
-            incr step
+    }
+    set groups {}
+    dict for {key members} $gated {
+        set sum 0
+        foreach flop $members {
+            set sum [expr {$sum + [lindex $flop 2]}]
         }
+        lappend groups [list $key [expr {$sum / [llength $members]}]]
+    }
+    set sequence [serpentine $tree up]
+    foreach group [lsort -integer -decreasing -index 1 $groups] {
+        lappend sequence {*}[serpentine [dict get $gated [lindex $group 0]] down]
+    }
+    set result {}
+    foreach flop $sequence {
+        lappend result [lindex $flop 0]
     }
     return $result
 }
@@ -244,14 +290,21 @@ proc scan_stitch::run {} {
         set members [order [lrange $by_x $first $last]]
 
         set previous [input_net "scan_in\[$chain\]"]
+        set changes 0
+        set last_branch ""
         foreach inst $members {
+            set this_branch [branch $inst]
+            if {$last_branch ne "" && $this_branch ne $last_branch} {
+                incr changes
+            }
+            set last_branch $this_branch
             [$inst findITerm SI] connect $previous
             set previous [net_of [$inst findITerm QN] [safe_name [$inst getName]]_qn]
         }
         drive_output "scan_out\[$chain\]" $previous
 
-        puts $report [format "chain %d: %d flops, %s to %s" $chain [llength $members] \
-            [[lindex $members 0] getName] [[lindex $members end] getName]]
+        puts $report [format "chain %d: %d flops, %d changes of clock branch, %s to %s" $chain \
+            [llength $members] $changes [[lindex $members 0] getName] [[lindex $members end] getName]]
     }
     close $report
     utl::info FLW 922 "Scan stitch: $total flops in $count chains."

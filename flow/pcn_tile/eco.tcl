@@ -44,10 +44,14 @@ foreach inst [$block getInsts] {
 }
 
 # HOLD REPAIR
-# The margin covers the gap between this extraction and sign-off's, the new
-# routes of every net below, and the few picoseconds that a path inside the
-# tile loses in flat timing at the top (runs/tile_hold_eco.rst).
-set hold_margin 20
+# The margin is the plan's (section Hold margins): the tile's 10 ps of hold at
+# sign-off and in flat timing, plus the 3.9 ps that routing every net again
+# took back in release 1.2 (20 ps repaired, +16.1 ps at sign-off). Flat timing
+# read the tile's own paths at the tile's sign-off figure there, so nothing is
+# added for the top. At 20 ps the repair had served nearly every scan step and
+# configuration shift, whose hold without a cell is about 16 ps
+# (runs/hold_cells.rst).
+set hold_margin 14
 set_dont_use $::env(DONT_USE_CELLS)
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
@@ -66,6 +70,15 @@ check_placement -verbose
 
 # ROUTING
 eco_reroute
+
+# ROUTED AGAIN
+# The same extraction on the new routes gives the hold that routing took back.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+report_eco_timing rerouted
 
 # FILL
 filler_placement $::env(FILL_CELLS)

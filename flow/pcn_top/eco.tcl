@@ -61,6 +61,15 @@ check_placement -verbose
 # ROUTING
 eco_reroute
 
+# ROUTED AGAIN
+# The same extraction on the new routes gives the hold that routing took back.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+report_eco_timing rerouted
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 source [file join [file dirname [info script]] connect_supplies.tcl]

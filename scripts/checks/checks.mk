@@ -80,6 +80,9 @@ level-checks-mutants:
 	@$(LEVEL_CHECKS) --level tile --mode func --corner SS --sdc $(CHECKS_CASES)/pcn_tile_func_clock_slew.sdc \
 	    --name mutant_clock_slew; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "FAIL clock slew mutant gave exit $$status, expected 1"; exit 1; fi
+	@$(LEVEL_CHECKS) --level tile --mode func --corner SS --sdc $(CHECKS_CASES)/pcn_tile_func_design_slew.sdc \
+	    --name mutant_design_slew; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "FAIL design-wide slew mutant gave exit $$status, expected 1"; exit 1; fi
 	@echo "PASS level check mutants: every mutant was caught"
 
 # SIGN-OFF

@@ -117,18 +117,19 @@ def summarise(name, level, mode, corner, sdc, blocks, facts, seconds, args):
             misses.append(f"{check} {worst:.1f} ps, under the margin of {margin[check]:.0f} ps")
         lines.append(f"{check:<8} {worst:17.1f} {total:10.1f}  {result}")
 
-    lines += ["", f"{'Boundary':<10} {'Way':<5} {'Check':<6} {'Slack (ps)':>11} {'Loads':>6}  Worst load pin"]
-    expected = (len(blocks) + 1) * 4
+    lines += ["", f"{'Boundary':<10} {'Way':<6} {'Check':<6} {'Slack (ps)':>11} {'Loads':>6}  Worst load pin"]
+    # into, out and inside for each block copy, into and out for the ports
+    expected = len(blocks) * 6 + 4
     if len(boundary) != expected:
         raise CannotRun(f"the session gave {len(boundary)} boundary figures, {expected} were expected")
     for group, direction, check, *rest in boundary:
         if rest[0] == "none":
-            lines.append(f"{group:<10} {direction:<5} {check:<6} {'no path':>11} {rest[1]:>6}")
+            lines.append(f"{group:<10} {direction:<6} {check:<6} {'no path':>11} {rest[1]:>6}")
             continue
         value = number(rest[0], f"{group} {direction} {check} slack")
         if value < margin[check]:
             misses.append(f"{check} {direction} {group} {value:.1f} ps, under {margin[check]:.0f} ps")
-        lines.append(f"{group:<10} {direction:<5} {check:<6} {value:11.1f} {rest[2]:>6}  {rest[1]}")
+        lines.append(f"{group:<10} {direction:<6} {check:<6} {value:11.1f} {rest[2]:>6}  {rest[1]}")
 
     if level == "tile" and not args.sdc:
         figures = json.loads(signoff_run(args.tile_run)["report"].read_text()).get("figures", {})

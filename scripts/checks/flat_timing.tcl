@@ -79,6 +79,25 @@ foreach block $blocks {
     }
 }
 
+# Inside a block copy: its register data pins that no input pin's net loads,
+# whose paths start and end in the copy.
+set data_pins [all_registers -data_pins]
+foreach block $blocks {
+    set skip [dict create]
+    if {[dict exists $crossings "$block into"]} {
+        foreach pin [dict get $crossings "$block into"] {
+            dict set skip [get_full_name $pin] 1
+        }
+    }
+    dict set crossings "$block inside" {}
+    foreach pin $data_pins {
+        set name [get_full_name $pin]
+        if {[string match "$block/*" $name] && ![dict exists $skip $name]} {
+            dict lappend crossings "$block inside" $pin
+        }
+    }
+}
+
 # The level's own ports form the last group, at the top too.
 lappend blocks ports
 foreach port [all_inputs -no_clocks] {
@@ -90,7 +109,7 @@ foreach port [all_outputs] {
 
 set worst {}
 foreach block $blocks {
-    foreach direction {into out} {
+    foreach direction [expr {$block eq "ports" ? {into out} : {into out inside}}] {
         set pins [expr {[dict exists $crossings "$block $direction"] ? [dict get $crossings "$block $direction"] : {}}]
         foreach {check delay} {setup max hold min} {
             set lowest ""
@@ -116,7 +135,7 @@ foreach block $blocks {
 sta::redirect_file_append_begin $::env(FLAT_REPORT)
 dict for {direction checks} $worst {
     dict for {check found} $checks {
-        puts "Worst $check path $direction [expr {$direction eq "into" ? "a block" : "of a block"}]"
+        puts "Worst $check path $direction [dict get {into "a block" out "of a block" inside "a block"} $direction]"
         report_checks -through [lindex $found 1] -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
             -format full_clock_expanded -fields {slew cap fanout} -digits 1
     }

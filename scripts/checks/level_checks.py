@@ -172,6 +172,7 @@ def geometry(level, facts, outlines):
 
 def clocks(level, corner, mode, facts, spef):
     limits = {fact[1]: number(fact[2], "slew limit") for fact in facts if fact[0] == "limit"}
+    design_limit = [number(fact[1], "slew limit") for fact in facts if fact[0] == "design_limit"]
     latencies = [fact[1:] for fact in facts if fact[0] == "latency"]
     slews = {fact[1]: fact[2:] for fact in facts if fact[0] == "slew"}
     over = {fact[1]: fact[2:] for fact in facts if fact[0] == "over"}
@@ -204,9 +205,22 @@ def clocks(level, corner, mode, facts, spef):
             note = f"{count} clock pins over the SDC's limit, worst at {row['worst_slew_pin']}" if count else ""
             level.check(f"clock slew {name} {mode} {corner} (ps)", row["worst_slew_ps"], limits[name],
                         "FAIL" if count else "pass", note)
+        elif design_limit:
+            # No clock-path limit: the design-wide set_max_transition binds the
+            # clock pins, and the worst clock pin within it means all are.
+            if not spef:
+                level.check(f"clock slew {name} {mode} {corner} (ps)", row["worst_slew_ps"], design_limit[0],
+                            "not run", "the design-wide slew limit can't be judged without parasitics")
+                continue
+            within = row["worst_slew_ps"] <= design_limit[0]
+            level.check(f"clock slew {name} {mode} {corner} (ps)", row["worst_slew_ps"], design_limit[0],
+                        "pass" if within else "FAIL",
+                        f"no clock-path limit in the SDC; judged against its design-wide set_max_transition; "
+                        f"worst at {row['worst_slew_pin']}")
         else:
             level.check(f"clock slew {name} {mode} {corner} (ps)", row["worst_slew_ps"], "none", "report",
-                        f"the SDC sets no clock-path slew limit; worst at {row['worst_slew_pin']}{estimate}")
+                        f"the SDC sets neither a clock-path nor a design-wide slew limit; "
+                        f"worst at {row['worst_slew_pin']}{estimate}")
 
     for fact in facts:
         if fact[0] == "macro_clock":

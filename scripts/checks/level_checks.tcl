@@ -67,12 +67,20 @@ if {$::env(LEVEL_SPEF) ne ""} {
     read_spef $::env(LEVEL_SPEF)
 }
 
-# Every clock-path slew limit that the SDC sets is kept, to be measured below.
+# Every clock-path slew limit that the SDC sets is kept, to be measured below,
+# and so is a limit set on the whole design, which binds clock pins too.
 set clock_path_limits {}
+set design_limits {}
 rename set_max_transition real_set_max_transition
 proc set_max_transition {args} {
     if {"-clock_path" in $args} {
         lappend ::clock_path_limits $args
+    } elseif {"-data_path" ni $args} {
+        set words [lsearch -all -inline -not -regexp $args {^-[a-z_]+$}]
+        lassign $words value objects
+        if {$objects eq [current_design]} {
+            lappend ::design_limits $value
+        }
     }
     real_set_max_transition {*}$args
 }
@@ -110,6 +118,9 @@ foreach call $clock_path_limits {
 }
 dict for {name value} $limits {
     fact limit $name $value
+}
+if {[llength $design_limits]} {
+    fact design_limit [tcl::mathfunc::min {*}$design_limits]
 }
 
 # REGISTER LATENCY

@@ -71,6 +71,8 @@ def session(level, args, name, queries=None):
         "FLAT_FACTS": str(facts_path),
         "GAP_REPORT": str(stem.with_suffix(".rpt")),
         "GAP_QUERIES": "",
+        "GAP_FROM": tcl_list(args.start) if level == "flat" else "",
+        "GAP_TO": tcl_list(args.end) if level == "flat" else "",
     }
     if queries is not None:
         query_path = stem.with_suffix(".queries")
@@ -191,6 +193,10 @@ def main():
     parser.add_argument("--views", default=str(VIEWS), help="folder of the tile's Liberty views")
     parser.add_argument("--constraints", default=str(CONSTRAINTS), help="folder of the mode SDCs")
     parser.add_argument("--name", default="final", help="first word of the report names")
+    parser.add_argument("--from", dest="start", nargs="+", default=[],
+                        help="flat paths from these pins only (full flat names)")
+    parser.add_argument("--to", dest="end", nargs="+", default=[],
+                        help="flat paths to these pins only (full flat names)")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
     parser.add_argument("--threads", type=int, default=kit.THREADS, help="threads of each session")
     parser.add_argument("--out", default=str(OUT), help="folder for the reports")

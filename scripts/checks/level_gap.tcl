@@ -67,8 +67,16 @@ if {$::env(GAP_LEVEL) eq "flat"} {
     }
 
     set count $::env(GAP_PATHS)
+    # GAP_FROM and GAP_TO, when set, hold the worst paths to those that start
+    # or end at the named pins, so that a chosen kind of path can be traced.
+    set limits {}
+    foreach {option variable} {-from GAP_FROM -to GAP_TO} {
+        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+            lappend limits $option [lmap name $::env($variable) {find_object $name}]
+        }
+    }
     set ends [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
-        -unique_paths_to_endpoint -sort_by_slack]
+        -unique_paths_to_endpoint -sort_by_slack {*}$limits]
     set rank 0
     foreach path_end [lrange $ends 0 [expr {$count - 1}]] {
         incr rank
@@ -100,7 +108,7 @@ if {$::env(GAP_LEVEL) eq "flat"} {
         }
     }
     sta::redirect_file_begin $::env(GAP_REPORT)
-    report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -unique_paths_to_endpoint \
+    report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -unique_paths_to_endpoint {*}$limits \
         -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1
     sta::redirect_file_end
 }
