@@ -260,3 +260,33 @@ and DRC are counted only after routing.
      - 0
      - 25,578 cells, 54.9%, 3.78% SLVT, worst tile pin 205.2 ps at SS
      - release_1_2.rst
+   * - ``eco_changed_nets``
+     - tile ECO of ``release_1_2`` with only the changed nets unrouted
+     - detailed route, crashed in its first iteration
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 860 nets broken
+     - the ECO keeps routing every net again
+     - hold_cells.rst
+   * - ``eco_margin_12``
+     - tile ECO of ``release_1_2`` at a 12 ps margin
+     - ECO detailed route and extraction
+     - +45.2
+     - 0
+     - +11.1 (12.0 repaired)
+     - 0
+     - 0
+     - 180 new or resized cells; reroute loss 0.9 ps
+     - hold_cells.rst, plan Hold margins
+   * - ``hold_trial_1``
+     - tile, chains ordered by clock branch, ECO at 14 ps, commit ``14d91d5``
+     - GDS, sign-off timing only
+     - +44.3
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,431 delay cells (3,261 in ``release_1_2``), 310 in the ECO; reroute loss 3.2 ps
+     - hold_cells.rst, hold_trial_1.png

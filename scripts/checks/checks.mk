@@ -126,6 +126,15 @@ signoff:
 level-gap:
 	$(PYTHON) $(CHECKS_DIR)/level_gap.py --mode func --corner SS
 
+# The same trace on one path out of a tile, into the delay line's write register,
+# and one inside a tile, for the branches that the five worst paths do not reach.
+.PHONY: level-gap-branches
+level-gap-branches:
+	$(PYTHON) $(CHECKS_DIR)/level_gap.py --mode func --corner SS --name out --paths 1 \
+	    --from 'u_tile_0/u_stage2.g_lane[4].lane_q$$_SDFF_PN0_/CLK'
+	$(PYTHON) $(CHECKS_DIR)/level_gap.py --mode func --corner SS --name inside --paths 1 \
+	    --to 'u_tile_0/u_stage2.g_lane[0].lane_q$$_SDFF_PN0_/D'
+
 # TILE PIN BUFFERS
 # The buffers between each tile input and the cell or port that drives it, on the
 # final top database. A record, so it has no limit.
