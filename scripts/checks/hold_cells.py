@@ -24,7 +24,8 @@ def read(path):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
-        sys.exit(f"hold_cells.py: {error}")
+        print(f"hold_cells.py: {error}", file=sys.stderr)
+        sys.exit(2)
     rows = []
     header = None
     for number_, line in enumerate(lines, 1):
