@@ -32,6 +32,7 @@ ci-function:
 	$(SIGNOFF) run signoff/pcn_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/pcn_top.function
 
 # FLOW
+-include flow/gds_wires.mk
 -include flow/tile.mk
 -include flow/top.mk
 -include flow/handoff.mk

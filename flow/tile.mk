@@ -97,8 +97,9 @@ $(TILE_ECO_RESULTS)/6_final.odb: $(TILE_ECO_RESULTS)/6_1_fill.odb
 	cp $(TILE_ECO_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc
 	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report
 
-$(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_final.odb
+$(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_final.odb $(GDS_WIRES_DIR)/gds_wires.py $(GDS_WIRES_DIR)/wire_boxes.py
 	$(TILE_ORFS) FLOW_VARIANT=eco do-gds
+	$(call gds_wires,$(TILE_WORK)/logs/asap7/pcn_tile/eco/6_1_merge.log,$(@D)/6_final.def,$(@D)/6_final.odb,$@,pcn_tile)
 
 # CHECKS
 # check_placed.tcl fails on an unconstrained endpoint, an SDC name that matches

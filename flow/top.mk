@@ -134,8 +134,10 @@ TOP_GDS_EMPTY := fake.*|pcn_tile
 TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_TILE_GDS ?= $(TOP_ROOT)/build/pcn_tile/results/asap7/pcn_tile/eco/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_TILE_GDS) $(TOP_FLOW)/merge_gds.py
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_TILE_GDS) $(TOP_FLOW)/merge_gds.py \
+        $(GDS_WIRES_DIR)/gds_wires.py $(GDS_WIRES_DIR)/wire_boxes.py
 	$(TOP_ORFS) do-gds ADDITIONAL_GDS= GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)'
+	$(call gds_wires,$(TOP_LOGS)/6_1_merge.log,$(@D)/6_final.def,$(@D)/6_final.odb,$(@D)/6_1_merged.gds,pcn_top)
 	set -o pipefail; $(TOP_PYTHON) $(TOP_FLOW)/merge_gds.py --top $(@D)/6_1_merged.gds --tile $(TOP_TILE_GDS) \
 	    --out $@ 2>&1 | tee $(TOP_LOGS)/6_2_merge_tile.log || { rm -f $@; exit 1; }
 
@@ -173,8 +175,10 @@ top-hold-cells: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/4_cts.odb
 	    > $(TOP_HOLD)/hold_cells.rst
 	cat $(TOP_HOLD)/hold_cells.rst
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TILE_GDS) $(TOP_FLOW)/merge_gds.py
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_TILE_GDS) $(TOP_FLOW)/merge_gds.py \
+        $(GDS_WIRES_DIR)/gds_wires.py $(GDS_WIRES_DIR)/wire_boxes.py
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds ADDITIONAL_GDS= GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)'
+	$(call gds_wires,$(TOP_WORK)/logs/asap7/pcn_top/eco/6_1_merge.log,$(@D)/6_final.def,$(@D)/6_final.odb,$(@D)/6_1_merged.gds,pcn_top)
 	set -o pipefail; $(TOP_PYTHON) $(TOP_FLOW)/merge_gds.py --top $(@D)/6_1_merged.gds --tile $(TOP_TILE_GDS) \
 	    --out $@ 2>&1 | tee $(TOP_WORK)/logs/asap7/pcn_top/eco/6_2_merge_tile.log || { rm -f $@; exit 1; }
 

@@ -71,15 +71,6 @@ check_placement -verbose
 # ROUTING
 eco_reroute
 
-# ROUTED AGAIN
-# The same extraction on the new routes gives the hold that routing took back.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-}
-report_eco_timing rerouted
-
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -87,3 +78,15 @@ check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# ROUTED AGAIN
+# Only after the database is written: extract_parasitics drops the router's
+# patches from the wires it reads, and a database written after it broke the
+# minimum area and via enclosure rules in thousands of places.
+# The same extraction on the new routes gives the hold that routing took back.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+report_eco_timing rerouted
