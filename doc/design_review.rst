@@ -6,7 +6,7 @@ each looking for one class of fault (ordinary operation, limits and mode changes
 budgets), and DR-16 to DR-20 come from a second read of the plan. DR-21 to DR-24 come from
 one review of the top's power grid against the requirements and the plan, and some of
 their fixes are in the grid scripts. DR-25 and DR-26 come from flat timing of the
-closing and release runs. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
+closing and release runs, DR-27 from the class table of the tile's hold delay cells. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
 ``+test=NAME`` runs of the top-level testbench.
 
 .. list-table::
@@ -256,3 +256,19 @@ closing and release runs. Every other fix is in the Amberjack-PCN plan or interf
        ``release_1_2``: worst tile pin 205.2 ps at SS, flat setup +98.1 ps at SS, and the
        five worst flat paths within 8 ps of the top's own timing. The same tile pin check
        fails on ``release_1_1`` (641.0 ps).
+   * - DR-27
+     - moderate
+     - The tile carried 3,261 hold delay cells, 11% of its cells, in every copy. Its scan
+       chains were ordered by place alone and changed clock branch at 892 steps, each
+       needing a cell, since the register tree and the gated branches share almost no
+       clock path; and the tile's ECO repaired hold to 20 ps, above the 16 ps that a scan
+       step or configuration shift has without a cell, which took 1,559 more.
+     - The chains run through the register tree and then one clock gate's flops after
+       another (plan, section Scan), and the ECO repairs to 14 ps, the 10 ps that the tile
+       keeps plus the largest loss measured when routing again (plan, section Hold
+       margins).
+     - ``make tile-hold-cells`` and sign-off's timing on trial ``hold_trial_1``: 1,431 delay
+       cells a tile, hold +10.8 ps at FF and setup +44.3 ps at SS. Open: the release
+       run of this fix (``release_1_3_a``) failed the tile's routing, DRC and LVS checks,
+       because the ECO's new extraction ran before the database was written
+       (runs/release_1_3_a.rst); no release carries it yet.

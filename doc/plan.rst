@@ -396,7 +396,8 @@ must keep at sign-off and in flat timing, plus the largest loss measured on that
      - ECO margin
    * - Tile
      - 3.9 ps in ``release_1_2`` (20.0 ps repaired, +16.1 ps at sign-off); 0.9 ps in
-       trial ``eco_margin_12`` on the same routed tile (12.0 ps, +11.1 ps)
+       trial ``eco_margin_12`` on the same routed tile (12.0 ps, +11.1 ps); 3.2 ps in
+       trial ``hold_trial_1`` (14.0 ps, +10.8 ps)
      - 0 ps: flat timing of ``release_1_2`` read the tile's own paths at +16.1 ps in
        every copy (shift, FF), the tile's sign-off figure
      - 14 ps (10 + 3.9, rounded up)

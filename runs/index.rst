@@ -290,3 +290,24 @@ and DRC are counted only after routing.
      - 0
      - 1,431 delay cells (3,261 in ``release_1_2``), 310 in the ECO; reroute loss 3.2 ps
      - hold_cells.rst, hold_trial_1.png
+   * - ``release_1_3_a``
+     - both levels, ``make signoff`` from an empty build folder, commit ``14d91d5``
+     - GDS; SIGNOFF FAIL at both levels (routing, DRC, LVS: patches lost to an extraction
+       before the ECO wrote its database)
+     - tile +44.3, top +114.5
+     - 0
+     - tile +10.8, top +11.0
+     - 0
+     - sign-off: Min_Area and Corner_Spacing in thousands, 4 and 3 wires missing from the GDS
+     - 1,431 delay cells a tile (3,261), 27,661 tile cells (29,493)
+     - release_1_3_a.rst
+   * - ``eco_patch_fix``
+     - tile ECO of commit ``0b10e88`` on the routed tile of ``release_1_3_a``
+     - GDS, whole tile sign-off
+     - +44.3
+     - 0
+     - +10.8
+     - 0
+     - 0: routing, DRC and LVS pass
+     - 1,431 delay cells; only ``record`` fails, against release 1.2's recorded cell area
+     - release_1_3_a.rst

@@ -25,13 +25,22 @@ empty build folder.
 | 1.0 | `49ce8e7` | `release_1_0` (runs/release_1_0.rst) | SIGNOFF PASS for both levels, every own check passes | yes, against the checks of its time |
 | 1.1 | `8824ab6` | `release_1_1` (runs/release_1_1.rst) | SIGNOFF PASS for both levels; flat timing misses setup at SS by 20.4 ps | no |
 | 1.2 | `7500964` | `release_1_2` (runs/release_1_2.rst) | SIGNOFF PASS for both levels, every own check passes, flat timing keeps its 10 ps margins | yes |
+| 1.3, first attempt | `14d91d5` | `release_1_3_a` (runs/release_1_3_a.rst) | SIGNOFF FAIL at both levels: routing, DRC and LVS, because the ECO stages wrote their databases after an extraction that drops the router's patches | no |
+
+Release 1.2 is the current release. The first attempt at release 1.3 (commit `14d91d5`)
+recovers the tile's hold delay cells, 3,261 to 1,431 a tile, by ordering the scan chains
+by clock branch and deriving the tile ECO's hold margin (14 ps) from the measured reroute
+loss (runs/hold_cells.rst); its release run failed the layout checks for the cause in
+its row, which commit `0b10e88` fixes. Release 1.3 needs a new release run.
 
 Release 1.2 limits the slew at every net to 320 ps, which the top's repair and sign-off
 now apply at the tile pins too, and its tile views time each input check against the
 input's slew. Flat timing keeps at least 10 ps of setup at SS and of hold at FF, and
-shift mode times the registers behind the clock gates in OpenSTA as well. Later commits
-change only documents, run records and a script that records the buffers in front of the
-tile pins.
+shift mode times the registers behind the clock gates in OpenSTA as well. The commits
+after it up to `48bdf19` change only documents, run records and a script that records the
+buffers in front of the tile pins; from `14d91d5` on, main carries the release 1.3 work
+above, which no release run has yet passed. Release 1.2 stays buildable from
+`7500964`.
 
 ## Targets and results
 
@@ -115,11 +124,22 @@ Closed:
   checks follow the input's slew and whose pins state their limits. The top's repair and
   sign-off judge the nets into the tile pins, and flat timing reads the worst paths
   within 8 ps of the top's own timing (runs/release_1_2.rst).
+- Hold delay cells classed by the input they serve at both levels (`make
+  tile-hold-cells`, `make top-hold-cells`, runs/hold_cells.rst). Flat timing reports
+  each tile copy's own paths, the level checks judge the clock pins against the SDCs'
+  design-wide slew limit (a spoiled SDC fails it), and `make level-gap-branches` has
+  traced a path out of a tile and one inside it (runs/release_1_3_a.rst).
 - Shift mode holds `scan_en` at the scan flops, so OpenSTA times the registers behind the
   clock gates with the mode files and with the hand-off SDC alike (integration notes,
   Scan mode).
 
 Open and known limits:
+
+- Release 1.3 (tile hold delay cells, runs/hold_cells.rst) is not made: its first
+  release run, `release_1_3_a`, failed sign-off's routing, DRC and LVS checks at both
+  levels on databases written after an extraction. The fix is committed and was run on
+  the tile (runs/release_1_3_a.rst); the top has not been rebuilt with it. The figures
+  of the targets table are release 1.2's.
 
 - Flat hold at FF is +10.6 ps in both modes, on the read address of the SRAM of delay
   line 6, 0.6 ps above the 10 ps margin. The top's ECO repairs hold to 16 ps, and routing
@@ -169,6 +189,11 @@ parasitics, the clamp and reset simulations on the final netlist and the IR repo
 both levels, and fails on any miss. The hand-off comes first, so that its manifest names
 the commit before `SIGNOFF_RECORD=--record` writes the sign-off figures into
 runs/signoff.csv. A run takes about four hours and runs outside CI.
+
+Outside `make signoff`: `make tile-hold-cells` and `make top-hold-cells` class each
+level's hold delay cells by the input they serve (runs/hold_cells.rst), and
+`make level-gap-branches` traces one flat path out of a tile and one inside it against
+each level alone.
 
 ## Hand-off views
 
