@@ -143,9 +143,30 @@ with the margins of 10 ps, passed:
 
 The worst hold at FF is inside the tiles, +10.8 ps in every copy, the tile's own sign-off
 figure; the new ``inside`` rows show it (``release_1_2``: +16.1 ps inside, +10.6 ps worst
-on the top's SRAM read address). The own checks after flat timing had not all finished
-when this record was written; with both sign-offs failed the run cannot end in
-``make signoff: PASS``.
+on the top's SRAM read address). With both sign-offs failed the run cannot end in
+``make signoff: PASS``. The own checks that had finished when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Level gap, five worst flat setup paths in func at SS
+     - measured: all probe paths into tiles 4, 5 and 7, gap -5.2 to -8.1 ps
+       (``release_1_2``: -5.9 to -7.7 ps)
+   * - Level figures
+     - pass: SLVT 0% in the tile (10,474 LVT, 17,187 RVT) and 3.74% at the top; clock pin
+       slew judged against the design-wide 320 ps, worst 71.7 ps in the tile and 73.4 ps
+       at the top (SS)
+   * - Tile pins at SS
+     - pass: worst slew 193.4 ps (``u_tile_6/scan_en``), ``scan_in`` 189.2 ps, loads
+       20.1 fF or less
+   * - Views without pin limits
+     - pass: the check fails them, as it must
+   * - Tile scan shift
+     - pass: 4 chains of 829 flops flush, in the new order
+   * - Top scan shift
+     - pass: 33 chains flush, and each clamped chain reads 1 after its clamp
 
 
 Hold delay cells of a tile by class
