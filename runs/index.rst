@@ -300,7 +300,7 @@ and DRC are counted only after routing.
      - 0
      - sign-off: Min_Area and Corner_Spacing in thousands, 4 and 3 wires missing from the GDS
      - 1,431 delay cells a tile (3,261), 27,661 tile cells (29,493)
-     - release_1_3_a.rst
+     - release_1_3_a.rst, release_1_3_a.png
    * - ``eco_patch_fix``
      - tile ECO of commit ``0b10e88`` on the routed tile of ``release_1_3_a``
      - GDS, whole tile sign-off

@@ -89,6 +89,13 @@ with the fix in this session.
 Figures of the attempt
 ----------------------
 
+Layout pictures: runs/release_1_3_a.png, drawn by flow/pcn_top/layout_image.py, is this
+run's top; runs/hold_trial_1.png its tile (the same database). Both are of databases that
+failed the layout checks. The pictures of the current release stay runs/release_1_2.png
+and runs/tile_eco.png. signoff/pending stays empty: release 1.2, the signed-off design,
+has no miss, and this attempt's misses are fixed on main (``eco_patch_fix``) and are not
+waived.
+
 The tile of this run is the trial's. Its timing, power and cell figures do not depend on
 the lost patches beyond the parasitics of those patches.
 
