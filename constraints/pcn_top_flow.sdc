@@ -175,8 +175,9 @@ set_max_delay $pcn_fabric_period -ignore_clock_latency -from [get_clocks trace_c
 set_false_path -hold -from [get_clocks trace_clk] -to $into_fabric
 
 # The clamps on the tile scan outputs take the isolation enable, a fabric
-# register that changes only while the tiles are held in reset. Only the flow
-# has this path: the sign-off modes hold scan_mode, whose gate in front of each
+# register. It changes while the tiles are held in reset, and also while they
+# run: on an ack error, on the same fabric edge as the tile reset, and at
+# fabric_rst_n, without a clock edge. Only the flow has this path: the sign-off modes hold scan_mode, whose gate in front of each
 # scan_out blocks it in func, and shift takes the enable from prb_pwr_ack.
 if {$pcn_mode eq "flow"} {
     set_max_delay $pcn_trace_period -ignore_clock_latency -from [get_clocks fabric_clk] -to $trace_scan_out

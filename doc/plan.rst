@@ -212,8 +212,9 @@ has no crossing. The crossings of the design are listed below.
      - fabric
      - none
      - Kit AND gates
-     - It changes only while the tile lane registers are held at 0 by the tile reset,
-       except on an ack error (next row).
+     - It changes while the tile lane registers are held at 0 by the tile reset, and
+       also while the tiles run: on an ack error, on the same ``fabric_clk`` edge as the
+       tile reset, and at ``fabric_rst_n``, without a clock edge (next row).
    * - Isolation enable to the lanes
      - fabric
      - trace

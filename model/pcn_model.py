@@ -102,6 +102,7 @@ LEGAL_TRANSITIONS = {
     (WAIT_ACK, SETTLE),
     (WAIT_ACK, WAIT_ACK_LOW),
     (SETTLE, RELEASE),
+    (SETTLE, WAIT_ACK_LOW),
     (RELEASE, ON),
     (RELEASE, WAIT_ACK_LOW),
     (ON, POWER_DOWN),
@@ -470,9 +471,12 @@ class PowerFsm:
                 self.state = SETTLE
                 self.count = 0
         elif state == SETTLE:
-            self.count = self.count + 1 if ack else 0
-            if self.count >= SETTLE_CYCLES:
-                self.state = RELEASE
+            if not ack and not pwr_on:
+                self.state = WAIT_ACK_LOW
+            else:
+                self.count = self.count + 1 if ack else 0
+                if self.count >= SETTLE_CYCLES:
+                    self.state = RELEASE
         elif state == RELEASE:
             if not ack:
                 error = True

@@ -338,6 +338,22 @@ class PowerTest(unittest.TestCase):
         seen = pm.power_up(registers)
         self.assertEqual(seen, [pm.OFF, pm.WAIT_ACK, pm.SETTLE, pm.RELEASE, pm.ON])
 
+    def test_settle_ends_on_lost_ack_and_pwr_off(self):
+        fsm = pm.PowerFsm()
+        fsm.step(1, 0)
+        fsm.step(1, 1)
+        self.assertEqual(fsm.state, pm.SETTLE)
+        for _ in range(10):
+            fsm.step(1, 1)
+        for _ in range(10):
+            fsm.step(1, 0)
+            self.assertEqual(fsm.state, pm.SETTLE)
+        fsm.step(0, 0)
+        self.assertEqual(fsm.state, pm.WAIT_ACK_LOW)
+        self.assertFalse(fsm.error)
+        fsm.step(0, 0)
+        self.assertEqual(fsm.state, pm.OFF)
+
     def test_settle_count_restarts(self):
         fsm = pm.PowerFsm()
         fsm.step(1, 0)

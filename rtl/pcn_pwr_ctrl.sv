@@ -79,7 +79,12 @@ module pcn_pwr_ctrl (
         end
       end
       SETTLE: begin
-        if (!ack_sync) begin
+        // A lost ack restarts the count. With PWR.on = 0 it ends the power-up as in
+        // WAIT_ACK, since the rail may never come back.
+        if (!ack_sync && !pwr_on) begin
+          state_next = WAIT_ACK_LOW;
+          req_next = 1'b0;
+        end else if (!ack_sync) begin
           settle_next = '0;
         end else if (settle_q == SETTLE_LAST) begin
           state_next = RELEASE;

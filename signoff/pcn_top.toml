@@ -95,7 +95,7 @@ reason = "readback word and fail mask are static from before the acknowledge or 
 scheme = "static"
 from = ["u_pwr_ctrl.iso_q"]
 to = ["u_cfg_engine.readback", "u_delay_line_*.wdata_q"]
-reason = "the isolation enable changes only while the tiles are held in reset and the lanes are disabled, so the clamps it drives are static whenever their outputs are sampled"
+reason = "the isolation enable also changes while the tiles run, on an ack error and asynchronously at fabric_rst_n, so the delay-line write registers and the read-back capture can take a clamp output as it changes; such a word is cleared before it reaches the read-data register or trace_lane, by the synchronized isolation enable and after fabric_rst_n also by capture_en, so trace_valid is low in every word from the fourth trace_clk edge after isolation rises (3 + d edges after the first edge at which a write register can take a clamped sample; one edge of margin at delay 0). The bench test iso_capture checks this at the ports at many phases of the trace_clk cycle, with delay 0"
 
 # PORT BUDGETS
 # The locked limits give the functional budgets of the probe, lane and AHB ports.
