@@ -60,6 +60,9 @@ behind the handshake are in the Amberjack-PCN interface, section Power states.
    * - Ack low during the settle count
      - restarts the count
      -
+   * - ``PWR.on`` written to 0 while the ack is low during the settle count
+     - drops ``prb_pwr_req``
+     - keeps ``prb_pwr_ack`` low
    * - ``PWR.on`` written to 0 while ON
      - disarms, resets the tiles, asserts isolation, then drops ``prb_pwr_req``
      - removes VDD_PRB and lowers ``prb_pwr_ack``
@@ -82,8 +85,8 @@ WAIT_ACK_LOW. After ``fabric_rst_n`` the block is in OFF with isolation asserted
 request low, and it also waits for a low ack before it requests the rail.
 
 An ack fall while ON is treated as a supply failure. The capture stops, and the tile
-selections are lost. Software must clear ``IRQ_STATUS.pwr_error``, wait for OFF, and then
-go through the whole power-up and load sequence again.
+selections are lost. Software must write ``PWR`` = 0, clear ``IRQ_STATUS.pwr_error``, wait
+for OFF, and then go through the whole power-up and load sequence again.
 
 Power intent
 ------------
@@ -185,8 +188,7 @@ and a run takes under 1,000 ``trace_clk`` cycles. Software then waits for
      - Set with ``STATUS.bist_done``, raises ``stat_irq`` while ``IRQ_ENABLE`` bit 1 is
        set
    * - ``stat_bist_done``, ``stat_bist_fail``
-     - Registered copies of ``STATUS.bist_done`` and ``STATUS.bist_fail`` on
-       ``fabric_clk``
+     - The flops of ``STATUS.bist_done`` and ``STATUS.bist_fail`` (``fabric_clk``)
 
 A trace reset during a run ends it with ``bist_done`` and ``bist_running`` both 0, and
 software must start it again.

@@ -42,7 +42,8 @@ Minimum reset lengths
      - Minimum low time
      - What it must cover
    * - ``trace_rst_n``
-     - 24 ns (24 ``trace_clk`` and 6 ``fabric_clk`` cycles)
+     - 24 ``trace_clk`` cycles and 6 ``fabric_clk`` cycles, whichever is longer
+       (24 ns at the rated clocks)
      - The trace-reset flag reaches the AHB logic through the flag flop and two
        more ``fabric_clk`` flops (3 edges), the fabric end of the handshake is
        cleared on the next edge (4 edges, 16 ns), and one ``fabric_clk`` period is
@@ -69,7 +70,8 @@ Reset of one domain alone
   chain of the tiles it targeted.
 - In the fabric domain the trace-reset flag (``STATUS.trace_reset``) is set. While it
   is set, the capture is disarmed (``ARM`` reads 0), a pending trace-side write ends
-  with ERROR, and new writes to ``ARM`` (1), ``BIST_START``, ``CFG_DATA`` and
+  with ERROR and sets its refused bit (a pending ``ARM`` = 0 ends with OKAY), and new
+  writes to ``ARM`` (1), ``BIST_START``, ``CFG_DATA`` and
   ``CFG_UPDATE`` get ERROR. The flag clears on the fourth or fifth ``fabric_clk`` edge
   after the trace reset is released (two in its reset synchronizer and two more flops,
   plus one edge where the release falls too near an edge to be taken). Other registers and the power state are untouched.
@@ -152,7 +154,7 @@ Ports of ``pcn_top``
      - out
      - 1
      - ``fabric_clk``
-     - ``STATUS.bist_done`` and ``STATUS.bist_fail``, registered
+     - the flops of ``STATUS.bist_done`` and ``STATUS.bist_fail``
    * - ``scan_mode``, ``scan_en``
      - in
      - 1
@@ -257,7 +259,8 @@ before that edge's shift.
 At the top, an update command names a set of tiles. The engine finds ``D``, the
 largest armed delay among those tiles, and raises ``cfg_update`` of tile ``t``
 exactly ``D - d_t`` cycles after a common start. Every updated tile then changes
-selection on the same output word.
+selection on the same output word. When the capture is not armed, ``D`` comes from
+the delays of the last arm, or 0 if there was none since a reset.
 
 Latency and delay lines
 -----------------------
@@ -342,13 +345,15 @@ for. ``STATUS.pwr_state`` shows the state.
      - 1
      - asserted
      - asserted
-     - ack high: to SETTLE; ``PWR.on`` = 0: to WAIT_ACK_LOW
+     - ack high: to SETTLE; ``PWR.on`` = 0: to WAIT_ACK_LOW (``PWR.on`` = 0 takes
+       precedence)
    * - 2
      - SETTLE
      - 1
      - asserted
      - asserted
-     - 64 ``fabric_clk`` cycles with the ack high (a low ack restarts the count): to RELEASE
+     - 64 ``fabric_clk`` cycles with the ack high (a low ack restarts the count): to
+       RELEASE; ``PWR.on`` = 0 with the ack low: to WAIT_ACK_LOW
    * - 3
      - RELEASE
      - 1
@@ -381,10 +386,14 @@ Rules:
   the tile lane registers are 0), assert isolation, drop ``prb_pwr_req``.
 - An ack that falls in RELEASE or ON is an error: isolation, the tile reset and the
   disarm are asserted at once, ``IRQ_STATUS.pwr_error`` is set and the machine goes
-  to WAIT_ACK_LOW. An ack that falls in SETTLE restarts the count.
+  to WAIT_ACK_LOW. An ack that falls in SETTLE restarts the count. An ack that falls
+  in POWER_DOWN is not an error, and the power-down completes.
+- An ack error leaves ``PWR.on`` unchanged, so with ``PWR.on`` = 1 the machine leaves
+  OFF at once and requests the rail again.
 - A ``PWR`` write during a transition is held in ``PWR.on`` and acted on when the
-  machine reaches OFF or ON. WAIT_ACK is the one transition that ``PWR.on`` = 0 ends
-  early, since the ack may never come.
+  machine reaches OFF or ON. Two transitions end early on ``PWR.on`` = 0, because the
+  ack may never come or never return: WAIT_ACK, and SETTLE while the synchronized ack
+  is low.
 - After ``fabric_rst_n`` the machine is in OFF and cannot raise the request until the
   synchronized ack is low.
 - The capture can be armed only in ON with ``PWR.on`` = 1. In every other state the
@@ -419,7 +428,8 @@ The slave decodes 12 address bits. Every register is 32 bits wide and word align
   twice, and OKAY always means that the command was carried out.
 - A ``CFG_DATA`` or ``CFG_UPDATE`` write while the engine is busy waits
   until the engine can take it. A word takes at most 20 ``fabric_clk`` cycles of wait
-  states, and an update whose largest delay is ``D`` at most 20 + ``D``/4.
+  states, and an update whose largest delay is ``D`` (see Update timing) at most
+  20 + ``D``/4.
 
 Registers
 ---------
@@ -469,7 +479,8 @@ Registers
      - RW1C
      - 0
      - [0] ``pwr_error``, [1] ``bist_done``, [2] ``arm_refused``,
-       [3] ``bist_refused``, [4] ``cfg_refused``
+       [3] ``bist_refused``, [4] ``cfg_refused``; a bit that sets in the cycle of its
+       clear stays set
    * - 0x01C
      - ``IRQ_ENABLE``
      - RW
@@ -500,13 +511,14 @@ Registers
      - ``CFG_READBACK``
      - RO
      - 0
-     - the 32 bits that left the read-back tile's chain during the last word
+     - the 32 bits that left the read-back tile's chain during the last word. A word
+       that leaves out the read-back tile leaves ``CFG_READBACK`` unchanged.
 
 Unused bits read 0 and ignore writes. Every other address is unmapped.
 
 ``STATUS.valid``, ``cfg_busy`` and ``ack`` are synchronized copies and lag their
 source by two or three ``fabric_clk`` edges. ``STATUS.armed`` and ``bist_running`` are
-fabric registers.
+fabric registers. ``STATUS.armed`` reads the arm register, as ``ARM`` does.
 
 Arm and disarm
 ~~~~~~~~~~~~~~
@@ -526,7 +538,8 @@ Memory BIST
 
 - ``BIST_START`` = 1 is accepted when the capture is not armed, no BIST is running and
   the trace-reset flag is clear; otherwise it gets ERROR and sets
-  ``IRQ_STATUS.bist_refused``. Writing 0 has no effect.
+  ``IRQ_STATUS.bist_refused``. Writing 0 has no effect, except while
+  ``STATUS.trace_reset`` is set, when it gets ERROR and ``bist_refused``.
 - On an accepted start, ``bist_done``, ``bist_fail`` and the fail mask clear and
   ``bist_running`` sets in the same ``fabric_clk`` cycle, so a read in the next
   transfer already shows the new run. ``bist_done`` sets, with ``bist_fail`` and the
@@ -579,18 +592,25 @@ Requests that meet
      - ERROR, ``bist_refused``
    * - ``ARM`` = 1 outside ON, or with ``PWR.on`` = 0
      - ERROR, ``arm_refused``
-   * - ``CFG_DATA`` or ``CFG_UPDATE`` outside ON
+   * - ``CFG_DATA`` or ``CFG_UPDATE`` with a non-zero mask outside ON
      - ERROR, ``cfg_refused``
    * - ``CAPTURE_EN`` or ``DELAYt`` written while armed
      - OKAY; takes effect at the next arm
    * - Any trace-side write while ``STATUS.trace_reset`` is set
-     - ERROR and its refused bit (``ARM`` = 0 aside, which is OKAY)
+     - ERROR and its refused bit (``ARM`` = 0 and a zero-mask ``CFG_DATA`` or
+       ``CFG_UPDATE`` aside, which are OKAY)
    * - ``PWR`` written during a power transition
      - OKAY; acted on when the transition ends
    * - Any access during the internal fabric reset after ``fabric_rst_n``
      - wait states until it ends
    * - An ack fall and a register write in one cycle
-     - the error takes effect first; the write is then judged in the new state
+     - the error takes effect first; the write is then judged in the new state. A held
+       write is judged in the second cycle of its data phase. An error seen by then
+       refuses it, and a later one ends it as in the next two rows.
+   * - Ack error while ``ARM`` = 1 waits
+     - ERROR and ``arm_refused``, unless the trace domain has already armed
+   * - Ack error while ``CFG_DATA``, ``CFG_UPDATE`` or ``BIST_START`` waits
+     - the write completes with OKAY, and the selections are lost with the rail
 
 Test mode
 ---------
