@@ -65,8 +65,8 @@
       "+test=delays",
       "+test=config",
       "+test=update_align",
-      "+test=power",
-      "+test=power_faults",
+      "+test=power,iso_capture",
+      "+test=power_faults,settle_rail_loss",
       "+test=bist",
       "+test=bist_stuck +ram_stuck_tile=5 +ram_stuck_bit=17 +ram_stuck_until_ns=20000",
       "+test=ahb",

@@ -6,7 +6,9 @@ each looking for one class of fault (ordinary operation, limits and mode changes
 budgets), and DR-16 to DR-20 come from a second read of the plan. DR-21 to DR-24 come from
 one review of the top's power grid against the requirements and the plan, and some of
 their fixes are in the grid scripts. DR-25 and DR-26 come from flat timing of the
-closing and release runs, DR-27 from the class table of the tile's hold delay cells. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
+closing and release runs, DR-27 from the class table of the tile's hold delay cells,
+DR-28 and DR-29 from a read of the power-state machine and the crossing list against the
+interface. Every other fix is in the Amberjack-PCN plan or interface. Bench runs are
 ``+test=NAME`` runs of the top-level testbench.
 
 .. list-table::
@@ -272,3 +274,25 @@ closing and release runs, DR-27 from the class table of the tile's hold delay ce
        run of this fix (``release_1_3_a``) failed the tile's routing, DRC and LVS checks,
        because the ECO's new extraction ran before the database was written
        (runs/release_1_3_a.rst); no release carries it yet.
+   * - DR-28
+     - serious
+     - An ack that fell in SETTLE only restarted the settle count, and ``PWR.on`` = 0 was
+       not looked at there. A rail that failed during the settle count, which the
+       requirements allow while no capture is armed, left the block in SETTLE with the
+       request high until ``fabric_rst_n``.
+     - ``PWR.on`` = 0 ends SETTLE while the synchronized ack is low, as it ends
+       WAIT_ACK: the request falls and the machine goes to WAIT_ACK_LOW (interface,
+       Power states).
+     - ``settle_rail_loss``, which fails on the design before the fix
+   * - DR-29
+     - moderate
+     - The crossing from the isolation enable to the delay-line write registers and the
+       read-back capture was listed as static, on the reason that the enable changes
+       only while the tiles are held in reset. An ack error and ``fabric_rst_n`` set it
+       while the tiles run, so the reason was false and no check guarded the crossing.
+     - The listed reason is now the one that holds: a word sampled while a clamp
+       changes is cleared by the synchronized isolation enable, and after
+       ``fabric_rst_n`` also by ``capture_en``, before it reaches the read-data register
+       or ``trace_lane``. The plan's crossing table and the flow SDC say the same.
+     - ``iso_capture``: ``trace_valid`` low in every word from the fourth ``trace_clk``
+       edge after isolation rises, at 16 phases, with delay 0

@@ -246,7 +246,8 @@ has no crossing. The crossings of the design are listed below.
      - outside
      - fabric
      - ``pcn_sync``
-     - A level. A low ack restarts the settle count.
+     - A level. A low ack restarts the settle count, and with ``PWR.on`` = 0 it ends
+       SETTLE.
 
 Trees as built
 ~~~~~~~~~~~~~~
