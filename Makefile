@@ -66,7 +66,7 @@ ci-flow:
 	$(MAKE) top-check TOP_CHECK_DB=3_3_place_gp.odb TOP_TILE_SOURCE=placed
 	$(MAKE) top-early TOP_TILE_SOURCE=placed
 
-ci: model cases mutant-proofs mutant-proofs-bad
+ci: model cases mutant-proofs mutant-proofs-bad pwr-proofs pwr-proofs-bad
 	$(MAKE) -j 2 ci-function ci-flow
 
 clean:
