@@ -487,9 +487,9 @@ figures are estimates until the trial placement runs replace them (see Estimates
   buffer strips.
 
 The outline is fixed at RTL freeze from the tile trial placement at 52% and the needs of
-the top. The RTL was frozen with the RTL of commit ``9ca280b``, the last change to rtl/,
-and the outlines below were fixed with it. Later work changes the scripts, constraints
-and tests, not the RTL.
+the top. The RTL was frozen with the RTL of commit ``9ca280b``, and the outlines below
+were fixed with it. The one later change to rtl/ is the exit from SETTLE on ``PWR.on`` = 0
+(design review DR-28), in the top's power-state machine, which keeps both outlines.
 
 .. list-table::
    :header-rows: 1
