@@ -283,7 +283,8 @@ interface. Every other fix is in the Amberjack-PCN plan or interface. Bench runs
      - ``PWR.on`` = 0 ends SETTLE while the synchronized ack is low, as it ends
        WAIT_ACK: the request falls and the machine goes to WAIT_ACK_LOW (interface,
        Power states).
-     - ``settle_rail_loss``, which fails on the design before the fix
+     - ``settle_rail_loss``, which fails on the design before the fix, and
+       ``make pwr-proofs``. Open: no release carries the fix yet (runs/release_1_3_b.rst).
    * - DR-29
      - moderate
      - The crossing from the isolation enable to the delay-line write registers and the

@@ -311,3 +311,14 @@ and DRC are counted only after routing.
      - 0: routing, DRC and LVS pass
      - 1,431 delay cells; only ``record`` fails, against release 1.2's recorded cell area
      - release_1_3_a.rst
+   * - ``release_1_3_b``
+     - both levels, ``make signoff`` from an empty build folder, commit ``dd7a6cb`` moved to
+       ``4d14368`` (SETTLE exit, isolation crossing reason, tile hold change)
+     - tile: GDS, its own sign-off passes but for ``record``; top: ECO reroute, unfinished
+     - tile +44.3 (sign-off)
+     - 0
+     - tile +10.8 (sign-off)
+     - 0
+     - tile 0
+     - tile as in ``release_1_3_a``, 310 cells in its ECO
+     - release_1_3_b.rst, release_1_3_tile.png

@@ -26,21 +26,26 @@ empty build folder.
 | 1.1 | `8824ab6` | `release_1_1` (runs/release_1_1.rst) | SIGNOFF PASS for both levels; flat timing misses setup at SS by 20.4 ps | no |
 | 1.2 | `7500964` | `release_1_2` (runs/release_1_2.rst) | SIGNOFF PASS for both levels, every own check passes, flat timing keeps its 10 ps margins | yes |
 | 1.3, first attempt | `14d91d5` | `release_1_3_a` (runs/release_1_3_a.rst) | SIGNOFF FAIL at both levels: routing, DRC and LVS, because the ECO stages wrote their databases after an extraction that drops the router's patches | no |
+| 1.3, second attempt | `4d14368` | `release_1_3_b` (runs/release_1_3_b.rst) | unfinished: the tile's own sign-off passes every check but `record` (release 1.2's area); the top stopped in its ECO, before the hand-off, its sign-off and the own checks | no |
 
-Release 1.2 is the current release. The first attempt at release 1.3 (commit `14d91d5`)
-recovers the tile's hold delay cells, 3,261 to 1,431 a tile, by ordering the scan chains
-by clock branch and deriving the tile ECO's hold margin (14 ps) from the measured reroute
-loss (runs/hold_cells.rst); its release run failed the layout checks for the cause in
-its row, which commit `0b10e88` fixes. Release 1.3 needs a new release run.
+Release 1.2 is the current release. Main carries two changes that no release run has
+yet passed. The first, from commit `14d91d5`, recovers the tile's hold delay cells, 3,261
+to 1,431 a tile, by ordering the scan chains by clock branch and deriving the tile ECO's
+hold margin (14 ps) from the measured reroute loss (runs/hold_cells.rst). Its first
+release run failed the layout checks for the cause in its row, which commit `0b10e88`
+fixes. The second, commit `dd7a6cb`, lets `PWR.on` = 0 end SETTLE once the rail is
+lost, which in release 1.2 leaves the block in SETTLE until `fabric_rst_n` (design
+review DR-28), and states the isolation crossing on the reason that holds (DR-29). Both
+need the release run that `release_1_3_b` began.
 
 Release 1.2 limits the slew at every net to 320 ps, which the top's repair and sign-off
 now apply at the tile pins too, and its tile views time each input check against the
 input's slew. Flat timing keeps at least 10 ps of setup at SS and of hold at FF, and
 shift mode times the registers behind the clock gates in OpenSTA as well. The commits
 after it up to `48bdf19` change only documents, run records and a script that records the
-buffers in front of the tile pins; from `14d91d5` on, main carries the release 1.3 work
-above, which no release run has yet passed. Release 1.2 stays buildable from
-`7500964`.
+buffers in front of the tile pins. Release 1.2 stays buildable from `7500964`. No ECO or
+metal-change script of a release is kept outside the flow, since each release was laid
+out again from its commit.
 
 ## Targets and results
 
@@ -97,12 +102,24 @@ Closed:
 
 - Interface specification (doc/interface.rst), plan with the floorplan, grids and clock
   trees as built (doc/plan.rst), integration notes (doc/integration.rst) and the design
-  review table (doc/design_review.rst). The RTL is frozen at commit `9ca280b`.
+  review table (doc/design_review.rst). The RTL of release 1.2 is that of commit
+  `9ca280b`; main changes the power-state machine at `dd7a6cb` (DR-28).
 - Reference model (model/), full-size RTL of both levels at K = 7 (rtl/) and the SRAM
   macro's own simulation model (sim/).
-- Top-level testbench of twelve runs, passing on the RTL and on both netlists of each
-  level (runs/gatesim.rst). Power is taken over the workload's toggle phase, the peak
-  load.
+- Top-level testbench of twelve runs, passing on the RTL and, at release 1.2, on both
+  netlists of each level (runs/gatesim.rst). Power is taken over the workload's toggle
+  phase, the peak load. Two runs each hold two tests, so that the bench keeps sign-off's
+  twelve runs: `power,iso_capture` checks that `trace_valid` is low from the fourth
+  `trace_clk` edge after isolation rises, at 16 phases, and `power_faults,settle_rail_loss`
+  checks the SETTLE exit. At `4d14368` the bench, mutants and coverage pass in CI (control
+  mutants 18 of 20, line and branch coverage 99.3% and 98.3%), and the whole bench passes
+  on the top's synthesis netlist from all four starts (`release_1_3_b`). It has not run
+  on a final netlist with the two new tests.
+- Proofs on single modules (scripts/formal, in CI): control mutant 91 is equivalent to
+  `pcn_regs` (`make mutant-proofs`), and the power-state machine keeps the interface's
+  state table, its transitions and the early exits on `PWR.on` = 0 (`make pwr-proofs`).
+  Each proof is seen to fail on a spoiled copy: mutant 106, which the bench cannot see,
+  and the machine without the SETTLE exit (`make pwr-proofs-bad`).
 - Both levels through clock tree, routing and GDS, with the top's scan (33 chains, each
   scan output gated by `scan_mode`), its bump-fed M7 to M9 mesh and its probe strips of
   hold buffers (runs/strip_hold.rst). Each level has an ECO stage on its routed database
@@ -135,11 +152,14 @@ Closed:
 
 Open and known limits:
 
-- Release 1.3 (tile hold delay cells, runs/hold_cells.rst) is not made: its first
-  release run, `release_1_3_a`, failed sign-off's routing, DRC and LVS checks at both
-  levels on databases written after an extraction. The fix is committed and was run on
-  the tile (runs/release_1_3_a.rst); the top has not been rebuilt with it. The figures
-  of the targets table are release 1.2's.
+- Release 1.3 is not made. Neither the tile hold change nor the SETTLE exit has passed
+  a release run: `release_1_3_a` failed the layout checks, and `release_1_3_b`
+  stopped in the top's ECO (runs/release_1_3_b.rst).
+  The figures of the targets table are release 1.2's, whose design hangs in SETTLE when
+  the rail is lost there.
+- Control mutant 106 (isolation logic of the power-state machine) survives the bench,
+  since it drops isolation only outside ON with the tile reset holding every lane at 0,
+  and the bench's supply never falls. The state-table proof catches it.
 
 - Flat hold at FF is +10.6 ps in both modes, on the read address of the SRAM of delay
   line 6, 0.6 ps above the 10 ps margin. The top's ECO repairs hold to 16 ps, and routing
@@ -166,7 +186,8 @@ Open and known limits:
 
 It installs the system packages it uses, checks that the tools are present and runs
 `make ci`. That runs the model's unit tests, a check that the committed test cases
-equal the generator's output and the equivalence proof of the surviving mutant, then
+equal the generator's output, the equivalence proof of mutant 91 and the state-table
+proof of the power-state machine, each with its spoiled copy that must fail, then
 two streams side by side:
 
 - `signoff run signoff/pcn_top.toml --only lock,design,bench,mutants,coverage`;
@@ -188,7 +209,8 @@ shift simulations of both levels, the slew of the top's `scan_en` tree with rout
 parasitics, the clamp and reset simulations on the final netlist and the IR report of
 both levels, and fails on any miss. The hand-off comes first, so that its manifest names
 the commit before `SIGNOFF_RECORD=--record` writes the sign-off figures into
-runs/signoff.csv. A run takes about four hours and runs outside CI.
+runs/signoff.csv. A run took 4 hours 5 minutes for `release_1_2` and needs about seven
+hours on the slower machine of `release_1_3_b`; it runs outside CI.
 
 Outside `make signoff`: `make tile-hold-cells` and `make top-hold-cells` class each
 level's hold delay cells by the input they serve (runs/hold_cells.rst), and
