@@ -114,7 +114,7 @@ Closed:
   checks the SETTLE exit. At `4d14368` the bench, mutants and coverage pass in CI (control
   mutants 18 of 20, line and branch coverage 99.3% and 98.3%), and the whole bench passes
   on the top's synthesis netlist from all four starts (`release_1_3_b`). It has not run
-  on a final netlist with the two new tests.
+  on the top's final netlist with the two new tests.
 - Proofs on single modules (scripts/formal, in CI): control mutant 91 is equivalent to
   `pcn_regs` (`make mutant-proofs`), and the power-state machine keeps the interface's
   state table, its transitions and the early exits on `PWR.on` = 0 (`make pwr-proofs`).
@@ -154,8 +154,7 @@ Open and known limits:
 
 - Release 1.3 is not made. Neither the tile hold change nor the SETTLE exit has passed
   a release run: `release_1_3_a` failed the layout checks, and `release_1_3_b`
-  stopped in the top's ECO (runs/release_1_3_b.rst).
-  The figures of the targets table are release 1.2's, whose design hangs in SETTLE when
+  stopped in the top's ECO (runs/release_1_3_b.rst). The figures of the targets table are release 1.2's, whose design hangs in SETTLE when
   the rail is lost there.
 - Control mutant 106 (isolation logic of the power-state machine) survives the bench,
   since it drops isolation only outside ON with the tile reset holding every lane at 0,
