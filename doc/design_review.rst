@@ -273,7 +273,9 @@ interface. Every other fix is in the Amberjack-PCN plan or interface. Bench runs
        cells a tile, hold +10.8 ps at FF and setup +44.3 ps at SS. Open: the release
        run of this fix (``release_1_3_a``) failed the tile's routing, DRC and LVS checks,
        because the ECO's new extraction ran before the database was written
-       (runs/release_1_3_a.rst); no release carries it yet.
+       (runs/release_1_3_a.rst); the second, ``release_1_3_b``, stopped in the top's ECO
+       after the tile passed its own sign-off but for ``record`` (runs/release_1_3_b.rst),
+       so no release carries it yet.
    * - DR-28
      - serious
      - An ack that fell in SETTLE only restarted the settle count, and ``PWR.on`` = 0 was
