@@ -1,5 +1,9 @@
 include = ["signoff/pcn_top.limits.toml", "signoff/pcn_top.sources.toml"]
 design = "designs/pcn_top.json"
+# patience multiplies every tool's time-out. The top's exceptions audit runs in one
+# OpenSTA session for each mode, over about 35,000 SDC commands and 8,878 ports, and
+# needs more than the hour that the default of 3 gives it on a 2.0 GHz core.
+patience = 6
 
 [files]
 synth = "build/pcn_top/results/asap7/pcn_top/base/1_2_yosys.v"
