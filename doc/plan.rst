@@ -257,15 +257,14 @@ the registers of a clock one tree and its clock gates and hard macros another, a
 balances the two with delay buffers. At the top the tile clock pins and the eight
 delay-line clock gates share the second tree. Each of its four leaves drives two tile
 clock pins directly and two delay-line gates through three delay buffers (four for the
-gate of tile 6), and three more delay buffers stand before the root of the register
-tree.
+gates of tiles 6 and 7), and four more delay buffers stand before the root of the
+register tree.
 
 The SRAM clock pins are taken off the tree before it is built, since the builder put them
 on the macro tree with the tile pins, which clocked the SRAMs 150 ps before their
 registers. Afterwards each pin gets a BUFx12 of its own beside it, driven from the
 nearest leaf of the tree below its delay line's clock gate. The trees of run
-``release_1_2`` are these. Neither ECO stage adds or moves a clock cell, and the tile's
-trees are those of release 1.0.
+``release_1_3_b`` are these. Neither ECO stage adds or moves a clock cell.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +277,7 @@ trees are those of release 1.0.
    * - tile
      - ``trace_clk`` registers
      - 1,203 flops
-     - 123, behind 1 delay buffer
+     - 124, behind 1 delay buffer
      - 3 to 4
    * - tile
      - ``trace_clk`` clock gates
@@ -289,25 +288,24 @@ trees are those of release 1.0.
    * - top
      - ``trace_clk`` registers
      - 1,569 flops
-     - 170, behind 3 delay buffers
+     - 173, behind 4 delay buffers
      - 6 to 7
    * - top
      - ``trace_clk`` tile pins and delay-line gates
      - 8 tile clock pins, 8 gates, 1,024 flops and the 16 SRAM clock pins below the
        gates
-     - 7, then 17 below each gate and 25 below that of tile 7 (144), 16 at the SRAM
+     - 7, then 17 below each gate and 25 below that of tile 1 (144), 16 at the SRAM
        pins, 13 delay buffers
-     - 3, then 2 (3 below the gate of tile 7)
+     - 3, then 2 (3 below the gate of tile 1)
    * - top
      - ``fabric_clk``
      - 359 flops
-     - 35
+     - 39
      - 2 to 3
 
-In all the tile has 427 BUFx12 on ``trace_clk`` and 265 dummy loads. The top has 353 on
-``trace_clk`` with 232 dummy loads, and 36 on ``fabric_clk`` with 28. The long wire from
-the ``trace_clk`` port was repaired with two more buffers (``BUFx10_ASAP7_75t_SL`` and
-``BUFx12f_ASAP7_75t_SL``) ahead of both trees.
+In all the tile has 428 BUFx12 on ``trace_clk`` and 269 dummy loads. The top has 357 on
+``trace_clk`` with 227 dummy loads, and 39 on ``fabric_clk`` with 33. The long wire from
+the ``trace_clk`` port was repaired with two more buffers ahead of both trees.
 
 The latencies below are the mean of early and late arrival at each clock pin, in ps, as
 the level checks of run ``release_1_2`` read them. Shift mode gives the same figures.
@@ -399,12 +397,13 @@ must keep at sign-off and in flat timing, plus the largest loss measured on that
    * - Tile
      - 3.9 ps in ``release_1_2`` (20.0 ps repaired, +16.1 ps at sign-off); 0.9 ps in
        trial ``eco_margin_12`` on the same routed tile (12.0 ps, +11.1 ps); 3.2 ps in
-       trial ``hold_trial_1`` (14.0 ps, +10.8 ps)
+       trial ``hold_trial_1`` and in ``release_1_3_b`` (14.0 ps, +10.8 ps)
      - 0 ps: flat timing of ``release_1_2`` read the tile's own paths at +16.1 ps in
        every copy (shift, FF), the tile's sign-off figure
      - 14 ps (10 + 3.9, rounded up)
    * - Top
-     - 5.7 ps in ``release_1_2`` (16 ps, +10.3 ps), 1.7 ps in ``release_1_1``
+     - 5.7 ps in ``release_1_2`` (16 ps, +10.3 ps), 2.9 ps in ``release_1_3_b``
+       (16 ps, +13.1 ps), 1.7 ps in ``release_1_1``
      - flat hold +10.6 ps against +10.3 ps alone in ``release_1_2``
      - 16 ps (10 + 5.7, rounded up)
 
@@ -509,7 +508,7 @@ Sizes as built
 
 The top's outline follows from the tile's LEF. Widths are rounded to 0.432 um, where the
 sites (0.054 um) and the M5 tracks (0.048 um) line up, and heights to whole rows of
-0.27 um. The table sets the built figures of run ``release_1_2`` against the plan.
+0.27 um. The table sets the built figures of run ``release_1_3_b`` against the plan.
 Positions are the lower left corner in um, with tile index ``t`` counted 0 to 3 in each
 row.
 
@@ -526,10 +525,10 @@ row.
      - Core 73.926 x 86.940 um, 322 rows, inset 1.08 um on every side
    * - Tile utilization
      - 52%
-     - 56.93%
-     - 3,658.7 um² of standard cells in 6,427.1 um² of core, taps, fill and decap not
+     - 54.03%
+     - 3,472.3 um² of standard cells in 6,427.1 um² of core, taps, fill and decap not
        counted. The core was sized for 52.0% of the synthesized netlist, and repair and
-       hold buffers added the rest, 159 um² of them in the ECO stage's hold repair.
+       hold buffers added the rest, 0.9% of the area in the ECO stage's hold repair.
    * - Tile pitch
      - 95 um
      - 85.968 um
