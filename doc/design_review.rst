@@ -269,13 +269,10 @@ interface. Every other fix is in the Amberjack-PCN plan or interface. Bench runs
        another (plan, section Scan), and the ECO repairs to 14 ps, the 10 ps that the tile
        keeps plus the largest loss measured when routing again (plan, section Hold
        margins).
-     - ``make tile-hold-cells`` and sign-off's timing on trial ``hold_trial_1``: 1,431 delay
-       cells a tile, hold +10.8 ps at FF and setup +44.3 ps at SS. Open: the release
-       run of this fix (``release_1_3_a``) failed the tile's routing, DRC and LVS checks,
-       because the ECO's new extraction ran before the database was written
-       (runs/release_1_3_a.rst); the second, ``release_1_3_b``, stopped in the top's ECO
-       after the tile passed its own sign-off but for ``record`` (runs/release_1_3_b.rst),
-       so no release carries it yet.
+     - ``make tile-hold-cells`` on release run ``release_1_3_b``: 1,431 delay cells a
+       tile; the tile's sign-off reads hold +10.8 ps at FF and setup +44.3 ps at SS
+       (runs/release_1_3_b.rst). The first release run of the fix, ``release_1_3_a``,
+       failed the tile's layout checks (runs/release_1_3_a.rst).
    * - DR-28
      - serious
      - An ack that fell in SETTLE only restarted the settle count, and ``PWR.on`` = 0 was
@@ -286,7 +283,8 @@ interface. Every other fix is in the Amberjack-PCN plan or interface. Bench runs
        WAIT_ACK: the request falls and the machine goes to WAIT_ACK_LOW (interface,
        Power states).
      - ``settle_rail_loss``, which fails on the design before the fix, and
-       ``make pwr-proofs``. Open: no release carries the fix yet (runs/release_1_3_b.rst).
+       ``make pwr-proofs``; in ``release_1_3_b`` the test passes on the RTL and on both
+       netlists of the top.
    * - DR-29
      - moderate
      - The crossing from the isolation enable to the delay-line write registers and the
@@ -298,4 +296,5 @@ interface. Every other fix is in the Amberjack-PCN plan or interface. Bench runs
        ``fabric_rst_n`` also by ``capture_en``, before it reaches the read-data register
        or ``trace_lane``. The plan's crossing table and the flow SDC say the same.
      - ``iso_capture``: ``trace_valid`` low in every word from the fourth ``trace_clk``
-       edge after isolation rises, at 16 phases, with delay 0
+       edge after isolation rises, at 16 phases, with delay 0; in ``release_1_3_b`` it
+       passes on the RTL and on both netlists of the top

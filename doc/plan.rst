@@ -338,6 +338,16 @@ the level checks of run ``release_1_2`` read them. Shift mode gives the same fig
      - 89.0 to 95.6, mean 92.4, skew 6.6
      - 70.3 to 76.7, mean 73.5, skew 6.4
 
+In run ``release_1_3_b``, whose trees are listed above, the level checks
+read at SS: the tile's 3,316 registers at 203.1 to 223.7 ps (mean 212.2, skew 20.6), the
+top's 2,593 ``trace_clk`` registers at 391.1 to 448.8 ps (mean 419.1, skew 57.8), the tile
+clock pins at 215.6 to 223.7 ps, the SRAM clock pins at 436.5 to 468.7 ps and the 359
+``fabric_clk`` registers at 132.8 to 138.0 ps (skew 5.2). The top's spread is 19.4 ps
+wider than in ``release_1_2``; where it comes from was not traced, and the margins below
+were not derived again for that run. Sign-off's port skew there is 23.7 ps at SS
+against 50 ps, and the setup and hold slacks of both levels and of flat timing contain
+the spread.
+
 The margins that follow from the trees are derived below at SS, from the two tables
 above and the tile's slow Liberty view. The last two rows are sign-off's. Every figure is
 of run ``release_1_2``.
@@ -766,7 +776,9 @@ is therefore an ``HB4xp67_ASAP7_75t_L``, which takes about 27 ps at FF, and 19 p
 as margin. In run ``release_1_2`` flat timing reads +17.7 ps of hold at FF at the probe
 pins (``probe[11]`` of tile 0), and +10.6 ps at the worst endpoint of the whole design,
 the read address of the SRAM of delay line 6
-(``u_delay_line_6.u_delay_ram.u_regfile/raddr_in[4]``).
+(``u_delay_line_6.u_delay_ram.u_regfile/raddr_in[4]``). In run ``release_1_3_b`` the worst
+endpoint of the whole design is a scan step inside each tile copy, at +10.8 ps, and the
+worst path into a tile has +19.9 ps.
 The buffer's extra 30 to 50 ps at SS come out of the probe paths' setup slack.
 
 Slew and load limits
@@ -829,7 +841,8 @@ worst load on their outputs, at SS on the top's sign-off run, and fails any pin 
 limit. It fails on run ``release_1_1`` with the three pin kinds above. On run
 ``release_1_2`` every pin is within its limit, the worst input being ``u_tile_6/cfg_shift``
 at 205.2 ps and the worst ``scan_in`` at 180.9 ps, and flat timing reads +98.1 ps of setup
-at SS and +10.6 ps of hold at FF.
+at SS and +10.6 ps of hold at FF. On run ``release_1_3_b`` the worst input is
+``u_tile_6/scan_in[0]`` at 196.9 ps, and flat timing reads +94.6 ps and +10.8 ps.
 
 Power
 -----
@@ -1089,29 +1102,29 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
      - Run
    * - Placed cells a tile
      - 26,000
-     - 25,492 at K = 7, 29,493 routed
-     - ``tile_k7_lvt_rvt``, ``release_1_2``
+     - 25,492 at K = 7, 27,661 routed
+     - ``tile_k7_lvt_rvt``, ``release_1_3_b``
    * - Tile size at 52%
      - 85 x 100 um
      - 76.1 x 89.1 um
      - ``tile_k7_lvt_rvt``
    * - Top cells
      - about 15,100 (below)
-     - 22,353 and 5,302 taps placed, 25,578 routed, of which 8,192 strip buffers
-     - ``top_trial_place``, ``release_1_2``
+     - 22,353 and 5,302 taps placed, 25,703 routed, of which 8,192 strip buffers
+     - ``top_trial_place``, ``release_1_3_b``
    * - Cells of the whole design
      - about 219,000 (specification), 226,000 placed before the clock trees (below)
-     - 261,522 routed, 25,578 at the top and 29,493 in each tile, taps, fill and decap
+     - 246,991 routed, 25,703 at the top and 27,661 in each tile, taps, fill and decap
        not counted
-     - ``release_1_2``
+     - ``release_1_3_b``
    * - Lane repeaters
      - about 800
      - not measured
      -
    * - SLVT share
      - at most 25% at each level
-     - tile 0% (10,463 LVT, 19,030 RVT), top 3.78% (966 of 25,578)
-     - ``release_1_2``
+     - tile 0% (10,474 LVT, 17,187 RVT), top 6.98% (1,793 of 25,703)
+     - ``release_1_3_b``
    * - Die size
      - 410 x 312 um
      - 374.5 x 290.8 um, fixed at RTL freeze
@@ -1119,7 +1132,7 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
    * - Channels between tiles
      - 10 um, at most 12 um
      - 9.882 um
-     - ``release_1_2``
+     - ``release_1_3_b``
    * - Scan flop clock-to-output and setup
      - 140 ps
      - not measured separately, and covered by the tile's setup slack (below)
@@ -1128,14 +1141,14 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
      - 30 ps
      - Tree spread at SS of 20.7 ps in the tile and 38.4 ps on the top's ``trace_clk``,
        and derates on the unshared clock paths of at most 22.2 and 42.5 ps (Trees as
-       built)
-     - ``release_1_2``
+       built); tree spread 20.6 and 57.8 ps in ``release_1_3_b``
+     - ``release_1_2``, ``release_1_3_b``
    * - Setup at SS and hold at FF, signed off
      - 0 or more, with 30 ps and 8 ps of uncertainty
-     - tile +48.1 and +16.1 ps, top +105.9 and +10.3 ps. Flat timing across both levels
-       reads +98.1 ps of setup and +10.6 ps of hold, and +17.7 ps of hold at the probe
-       pins (Port budgets).
-     - ``release_1_2``
+     - tile +44.3 and +10.8 ps, top +102.3 and +13.1 ps. Flat timing across both levels
+       reads +94.6 ps of setup and +10.8 ps of hold (inside each tile copy), and +19.9 ps
+       of hold at the worst path into a tile.
+     - ``release_1_3_b``
    * - Longest wire stage
      - 380 um, 320 ps
      - +193 ps of setup slack with ideal clocks. As built the output registers sit by
@@ -1146,24 +1159,24 @@ the macro has a single typical Liberty model (0.7 V, 25 C) and an abstract with 
      - ``top_trial_place``, ``release_1_2``
    * - Tile power at peak
      - 12.8 mW (16 mW at 1.25 times peak)
-     - 16.47 mW at the typical corner, over the workload's toggle phase
-     - ``release_1_2``
+     - 16.28 mW at the typical corner, over the workload's toggle phase
+     - ``release_1_3_b``
    * - Top power on VDD
      - 50 mW at 1.25 times peak, macros included
-     - 234.6 mW at peak in all, of which sign-off counts 208.4 mW in the tiles and
-       macros and 26.2 mW in the top's own cells
-     - ``release_1_2``
+     - 233.3 mW at peak in all, of which sign-off counts 206.9 mW in the tiles and
+       macros and 26.4 mW in the top's own cells
+     - ``release_1_3_b``
    * - Load at 1.25 times peak
      - VDD_PRB 128 mW, VDD 50 mW
-     - VDD_PRB 172.41 mW (164.7 mW in the tiles, 7.7 mW in the probe strips), VDD
-       65.08 mW (40 mW in the SRAMs, 25.1 mW in the top's cells)
-     - ``release_1_2``
+     - VDD_PRB 170.58 mW (162.8 mW in the tiles, 7.7 mW in the probe strips), VDD
+       65.31 mW (40 mW in the SRAMs, 25.3 mW in the top's cells)
+     - ``release_1_3_b``
    * - Static drop
      - top 2.5% on each rail at 1.25 times peak, tile 0.4% at peak
-     - at 1.25 times peak, top VDD 1.50%, VDD_PRB 0.75%, VSS 1.12% (IR budget), tile
-       0.36% on its VDD and 0.34% on VSS, summed VDD_PRB 1.11% and VSS 1.46%. At peak,
-       sign-off reads the top at 1.73% (12.1 mV, on VSS) and the tile at 0.29%.
-     - ``release_1_2``
+     - at 1.25 times peak, top VDD 1.54%, VDD_PRB 0.74%, VSS 1.34% (IR budget), tile
+       0.33% on its VDD and 0.35% on VSS, summed VDD_PRB 1.07% and VSS 1.68%. At peak,
+       sign-off reads the top at 1.74% (12.2 mV, on VSS) and the tile at 0.28%.
+     - ``release_1_3_b``
    * - Macro power and timing
      - 4 mW, typical timing
      - 5.57 to 5.59 mW at peak in sign-off's power, from the macro's Liberty. Timing

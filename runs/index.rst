@@ -313,12 +313,13 @@ and DRC are counted only after routing.
      - release_1_3_a.rst
    * - ``release_1_3_b``
      - both levels, ``make signoff`` from an empty build folder, commit ``dd7a6cb`` moved to
-       ``4d14368`` (SETTLE exit, isolation crossing reason, tile hold change)
-     - tile: GDS, its own sign-off passes but for ``record``; top: ECO reroute, unfinished
-     - tile +44.3 (sign-off)
+       ``4d14368`` and ``12efbbf``, started three times (SETTLE exit, isolation crossing
+       reason, tile hold change, top sign-off patience)
+     - GDS, SIGNOFF PASS at both levels, every own check passes, flat timing within its 10 ps margins
+     - +102.3 (tile +44.3, flat +94.6)
+     - 0 (flat 0)
+     - +13.1 (tile +10.8, flat +10.8)
      - 0
-     - tile +10.8 (sign-off)
      - 0
-     - tile 0
-     - tile as in ``release_1_3_a``, 310 cells in its ECO
-     - release_1_3_b.rst, release_1_3_tile.png
+     - 25,703 cells, 54.9%, 6.98% SLVT; tile 27,661 cells, 54.03%, 1,431 delay cells
+     - release_1_3_b.rst, release_1_3.png, release_1_3_tile.png

@@ -7,13 +7,13 @@ ASAP7. Eight hardened concentrator tiles (`pcn_tile`) sit on the switchable rail
 the always-on top (`pcn_top`) holds the AHB-Lite registers, the isolation clamps, eight
 delay-line SRAM macros and the lane output registers.
 
-![Routed top](runs/release_1_2.png)
+![Routed top](runs/release_1_3.png)
 
-The picture is the routed top of release 1.2 (run `release_1_2`): the eight tiles as
+The picture is the routed top of release 1.3 (run `release_1_3_b`): the eight tiles as
 hardened blocks in two rows, the eight SRAM macros in the spine under their tiles' lane
 pins, the spine's cells and fill in green with the flops darker, and the probe buffer
-strips along the north and south edges. runs/tile_eco.png is the tile's final database,
-the same bit for bit in `release_1_1` and `release_1_2`.
+strips along the north and south edges. runs/release_1_3_tile.png is the tile's final
+database of the same run.
 
 ## Releases
 
@@ -26,61 +26,58 @@ empty build folder.
 | 1.1 | `8824ab6` | `release_1_1` (runs/release_1_1.rst) | SIGNOFF PASS for both levels; flat timing misses setup at SS by 20.4 ps | no |
 | 1.2 | `7500964` | `release_1_2` (runs/release_1_2.rst) | SIGNOFF PASS for both levels, every own check passes, flat timing keeps its 10 ps margins | yes |
 | 1.3, first attempt | `14d91d5` | `release_1_3_a` (runs/release_1_3_a.rst) | SIGNOFF FAIL at both levels: routing, DRC and LVS, because the ECO stages wrote their databases after an extraction that drops the router's patches | no |
-| 1.3, second attempt | `4d14368` | `release_1_3_b` (runs/release_1_3_b.rst) | unfinished: the tile's own sign-off passes every check but `record` (release 1.2's area); the top stopped in its ECO, before the hand-off, its sign-off and the own checks | no |
+| 1.3 | `12efbbf` | `release_1_3_b` (runs/release_1_3_b.rst) | SIGNOFF PASS for both levels, every own check passes, flat timing keeps its 10 ps margins | yes |
 
-Release 1.2 is the current release. Main carries two changes that no release run has
-yet passed. The first, from commit `14d91d5`, recovers the tile's hold delay cells, 3,261
-to 1,431 a tile, by ordering the scan chains by clock branch and deriving the tile ECO's
-hold margin (14 ps) from the measured reroute loss (runs/hold_cells.rst). Its first
-release run failed the layout checks for the cause in its row, which commit `0b10e88`
-fixes. The second, commit `dd7a6cb`, lets `PWR.on` = 0 end SETTLE once the rail is
-lost, which in release 1.2 leaves the block in SETTLE until `fabric_rst_n` (design
-review DR-28), and states the isolation crossing on the reason that holds (DR-29). Both
-need the release run that `release_1_3_b` began.
+Release 1.3 is the current release. Against release 1.2 it makes three changes.
+`PWR.on` = 0 now ends SETTLE once the rail is lost (commit `dd7a6cb`, design review DR-28); in release 1.2 a
+rail lost during the settle count holds the block in SETTLE until `fabric_rst_n`. The
+isolation crossing is waived on the reason that holds, which a bench test now checks
+(DR-29). And the tile carries 1,431 hold delay cells in place of 3,261, since its scan
+chains are ordered by clock branch and its ECO repairs hold to a margin derived from the
+measured reroute loss, 14 ps (DR-27, runs/hold_cells.rst); the first release run of
+that change failed the layout checks for the cause in its row, which commit `0b10e88`
+fixes. The release run `release_1_3_b` was started three times in one clone, the last
+time after the top's sign-off had been given more time (runs/release_1_3_b.rst).
 
-Release 1.2 limits the slew at every net to 320 ps, which the top's repair and sign-off
-now apply at the tile pins too, and its tile views time each input check against the
-input's slew. Flat timing keeps at least 10 ps of setup at SS and of hold at FF, and
-shift mode times the registers behind the clock gates in OpenSTA as well. The commits
-after it up to `48bdf19` change only documents, run records and a script that records the
-buffers in front of the tile pins. Release 1.2 stays buildable from `7500964`. No ECO or
-metal-change script of a release is kept outside the flow, since each release was laid
-out again from its commit.
+Each release stays buildable from its commit. The commits after `12efbbf` change only
+documents and run records. No ECO or metal-change script of a release is kept outside
+the flow, since each release was laid out again from its commit.
 
 ## Targets and results
 
-Every figure is from the release run `release_1_2` on commit `7500964`, except where a row
-names another run. The mutant proof also runs in CI. runs/index.rst lists the runs and
-their records. Figures that rest on the SRAM model, which has a typical view only, are
-estimates.
+Every figure is from the release run `release_1_3_b` on commit `12efbbf`. The mutant and
+state-table proofs also run in CI. runs/index.rst lists the runs and their records.
+Figures that rest on the SRAM model, which has a typical view only, are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Lane words in each 1,000 trace cycles | 1000 | 1000 | `release_1_2`, sign-off bench `workload` | `7500964` |
-| Fixed latency, pin to lane, less the delay | at most 10 cycles | 7 | `release_1_2`, sign-off bench `workload` | `7500964` |
-| Mutants caught, all modules | 26 of 30 | 30 of 30 | `release_1_2`, sign-off `mutants` | `7500964` |
-| Mutants caught, control logic | 14 of 20 | 19 of 20, the survivor proved equivalent | `release_1_2`, sign-off `mutants`; `make mutant-proofs` in CI | `7500964` |
-| RTL line and branch coverage | 90% each | 99.3% and 98.3% | `release_1_2`, sign-off `coverage` | `7500964` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `release_1_2`, `signoff run` | `7500964` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `release_1_2`, `signoff run` | `7500964` |
-| Tile setup at SS and hold at FF, routed | no negative slack | +48.1 ps and +16.1 ps | `release_1_2`, sign-off `slack` | `7500964` |
-| Top setup at SS and hold at FF, routed | no negative slack | +105.9 ps and +10.3 ps | `release_1_2`, sign-off `slack` | `7500964` |
-| Flat timing across both levels, 3 corners, 2 modes | 10 ps of setup at SS and of hold at FF | setup +98.1 ps at SS, hold +10.6 ps at FF | `release_1_2`, `make flat-timing` | `7500964` |
-| Flat against each level alone, five worst setup paths | measured | within 5.9 to 7.7 ps of the top's own timing | `release_1_2`, `make level-gap` | `7500964` |
-| Slew at the tile pins, SS | 320 ps | 205.2 ps, load 19.4 fF against 92.16 fF | `release_1_2`, `make tile-pins` | `7500964` |
-| Shift endpoints that OpenSTA leaves untimed | none | 0 at both levels, from the hand-off SDC and from constraints/ | `release_1_2`, `make handoff` | `7500964` |
-| Top clock skew, `trace_clk`, SS | sign-off's port skew | 38.4 ps over the registers, 19.5 ps at port registers | `release_1_2`, sign-off `clocks`, `make level-checks` | `7500964` |
-| Power at peak load | none stated | tile 16.47 mW, top 234.6 mW with the tiles and macros | `release_1_2`, sign-off `power` | `7500964` |
-| Static IR drop at peak, sign-off | tile 0.4%, top 2.0% | tile 0.29%, top 1.73% | `release_1_2`, sign-off `ir` | `7500964` |
-| Static IR drop at 1.25 times peak, top plus tile, workload power | 3% a rail | VDD 1.50%, VDD_PRB 1.11%, VSS 1.46% | `release_1_2`, `make ir-report` | `7500964` |
-| Clamp simulation, final netlist | every lane, status and scan output known | pass, 2,572 trace cycles | `release_1_2`, `make clamp-sim` | `7500964` |
-| Reset X check, final netlist | every output known after reset | pass, 40 control bits known, both reset orders | `release_1_2`, `make reset-x-sim` | `7500964` |
-| Scan shift, every chain | all chains flush | tile 4 of 4, top 33 of 33 | `release_1_2`, `make tile-scan-sim top-scan-sim` | `7500964` |
-| SLVT share | at most 25% a level | tile 0%, top 3.78% | `release_1_2`, `make level-checks` | `7500964` |
-| Channels between tiles | at most 12 um | 9.882 um | `release_1_2`, `make level-checks` | `7500964` |
-| Placed cells | about 219,000 | 235,944 in the tiles and 25,578 at the top | `release_1_2`, sign-off figures | `7500964` |
-| Die | about 410 x 312 um | 374.544 x 290.790 um, frozen | `release_1_2`, `make level-checks` | `7500964` |
-| Hand-off views | GDS, LEF, Liberty, netlist, plain SDC, SPEF, UPF | 21 files read back, 0 misses, manifest at `7500964` with a clean tree | `release_1_2`, `make handoff` | `7500964` |
+| Lane words in each 1,000 trace cycles | 1000 | 1000 | `release_1_3_b`, sign-off bench `workload` | `12efbbf` |
+| Fixed latency, pin to lane, less the delay | at most 10 cycles | 7 | `release_1_3_b`, sign-off bench `workload` | `12efbbf` |
+| Mutants caught, all modules | 26 of 30 | 30 of 30 | `release_1_3_b`, sign-off `mutants` | `12efbbf` |
+| Mutants caught, control logic | 14 of 20 | 18 of 20; survivor 91 proved equivalent, survivor 106 caught by the state-table proof | `release_1_3_b`, sign-off `mutants`; `make mutant-proofs`, `make pwr-proofs` in CI | `12efbbf` |
+| RTL line and branch coverage | 90% each | 99.3% and 98.3% | `release_1_3_b`, sign-off `coverage` | `12efbbf` |
+| Bench on the gate netlists | every run passes | top: all 12 runs on the synthesis and the final netlist, each from 4 starts; tile: `workload`, `delays` and `update_align` on both, from 4 starts | `release_1_3_b`, sign-off `gatesim` | `12efbbf` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `release_1_3_b`, `signoff run` | `12efbbf` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `release_1_3_b`, `signoff run` | `12efbbf` |
+| Tile setup at SS and hold at FF, routed | no negative slack | +44.3 ps and +10.8 ps | `release_1_3_b`, sign-off `slack` | `12efbbf` |
+| Top setup at SS and hold at FF, routed | no negative slack | +102.3 ps and +13.1 ps | `release_1_3_b`, sign-off `slack` | `12efbbf` |
+| Flat timing across both levels, 3 corners, 2 modes | 10 ps of setup at SS and of hold at FF | setup +94.6 ps at SS, hold +10.8 ps at FF (a scan step inside each tile copy, the tile's own figure) | `release_1_3_b`, `make flat-timing` | `12efbbf` |
+| Flat against each level alone, five worst setup paths | measured | within 6.6 to 7.9 ps of the top's own timing | `release_1_3_b`, `make level-gap` | `12efbbf` |
+| Slew at the tile pins, SS | 320 ps | 196.9 ps (`u_tile_6/scan_in[0]`), load 25.4 fF against 92.16 fF | `release_1_3_b`, `make tile-pins` | `12efbbf` |
+| Shift endpoints that OpenSTA leaves untimed | none | 0 at both levels, from the hand-off SDC and from constraints/ | `release_1_3_b`, `make handoff` | `12efbbf` |
+| Top clock skew, `trace_clk`, SS | sign-off's port skew | 57.8 ps over the registers (38.4 ps in release 1.2), 23.7 ps at port registers | `release_1_3_b`, sign-off `clocks`, `make level-checks` | `12efbbf` |
+| Power at peak load | none stated | tile 16.28 mW, top 233.3 mW with the tiles and macros | `release_1_3_b`, sign-off `power` | `12efbbf` |
+| Static IR drop at peak, sign-off | tile 0.4%, top 2.0% | tile 0.28%, top 1.74% | `release_1_3_b`, sign-off `ir` | `12efbbf` |
+| Static IR drop at 1.25 times peak, top plus tile, workload power | 3% a rail | VDD 1.54%, VDD_PRB 1.07%, VSS 1.68% | `release_1_3_b`, `make ir-report` | `12efbbf` |
+| Clamp simulation, final netlist | every lane, status and scan output known | pass: 2,572 trace cycles, 98 STATUS reads, tiles as all-X stubs | `release_1_3_b`, `make clamp-sim` | `12efbbf` |
+| Reset X check, final netlist | every output known after reset | pass, 40 control bits known, both reset orders | `release_1_3_b`, `make reset-x-sim` | `12efbbf` |
+| Scan shift, every chain | all chains flush | tile 4 of 4, top 33 of 33 | `release_1_3_b`, `make tile-scan-sim top-scan-sim` | `12efbbf` |
+| SLVT share | at most 25% a level | tile 0%, top 6.98% | `release_1_3_b`, `make level-checks` | `12efbbf` |
+| Channels between tiles | at most 12 um | 9.882 um | `release_1_3_b`, `make level-checks` | `12efbbf` |
+| Hold delay cells | none stated | tile 1,431 (3,261 in release 1.2), top 2,401 | `release_1_3_b`, `make tile-hold-cells top-hold-cells` | `12efbbf` |
+| Placed cells | about 219,000 | 221,288 in the tiles and 25,703 at the top | `release_1_3_b`, sign-off figures | `12efbbf` |
+| Die | about 410 x 312 um | 374.544 x 290.790 um, frozen | `release_1_3_b`, `make level-checks` | `12efbbf` |
+| Hand-off views | GDS, LEF, Liberty, netlist, plain SDC, SPEF, UPF | 21 files read back, 0 misses, manifest at `12efbbf` with a clean tree | `release_1_3_b`, `make handoff` | `12efbbf` |
 
 The two IR figures count different loads. Sign-off's `ir` feeds the top at the 1,008 feed
 points of its 48 bumps and counts each tile at its own sign-off peak, each SRAM at its
@@ -102,19 +99,17 @@ Closed:
 
 - Interface specification (doc/interface.rst), plan with the floorplan, grids and clock
   trees as built (doc/plan.rst), integration notes (doc/integration.rst) and the design
-  review table (doc/design_review.rst). The RTL of release 1.2 is that of commit
-  `9ca280b`; main changes the power-state machine at `dd7a6cb` (DR-28).
+  review table (doc/design_review.rst). The RTL of release 1.3 is that of commit
+  `dd7a6cb`, which changed the power-state machine (DR-28); release 1.2's is that of
+  `9ca280b`.
 - Reference model (model/), full-size RTL of both levels at K = 7 (rtl/) and the SRAM
   macro's own simulation model (sim/).
-- Top-level testbench of twelve runs, passing on the RTL and, at release 1.2, on both
-  netlists of each level (runs/gatesim.rst). Power is taken over the workload's toggle
-  phase, the peak load. Two runs each hold two tests, so that the bench keeps sign-off's
-  twelve runs: `power,iso_capture` checks that `trace_valid` is low from the fourth
-  `trace_clk` edge after isolation rises, at 16 phases, and `power_faults,settle_rail_loss`
-  checks the SETTLE exit. At `4d14368` the bench, mutants and coverage pass in CI (control
-  mutants 18 of 20, line and branch coverage 99.3% and 98.3%), and the whole bench passes
-  on the top's synthesis netlist from all four starts (`release_1_3_b`). It has not run
-  on the top's final netlist with the two new tests.
+- Top-level testbench of twelve runs, passing on the RTL and, in `release_1_3_b`, on
+  both netlists of each level from all four starts (runs/gatesim.rst describes the
+  check). Power is taken over the workload's toggle phase, the peak load. Two runs each
+  hold two tests, so that the bench keeps sign-off's twelve runs: `power,iso_capture`
+  checks that `trace_valid` is low from the fourth `trace_clk` edge after isolation
+  rises, at 16 phases, and `power_faults,settle_rail_loss` checks the SETTLE exit.
 - Proofs on single modules (scripts/formal, in CI): control mutant 91 is equivalent to
   `pcn_regs` (`make mutant-proofs`), and the power-state machine keeps the interface's
   state table, its transitions and the early exits on `PWR.on` = 0 (`make pwr-proofs`).
@@ -140,9 +135,10 @@ Closed:
 - Slew and load limits at both levels, derived in the plan, and tile views whose input
   checks follow the input's slew and whose pins state their limits. The top's repair and
   sign-off judge the nets into the tile pins, and flat timing reads the worst paths
-  within 8 ps of the top's own timing (runs/release_1_2.rst).
+  within 8 ps of the top's own timing (runs/release_1_2.rst, runs/release_1_3_b.rst).
 - Hold delay cells classed by the input they serve at both levels (`make
-  tile-hold-cells`, `make top-hold-cells`, runs/hold_cells.rst). Flat timing reports
+  tile-hold-cells`, `make top-hold-cells`, runs/hold_cells.rst), and the tile's cut from
+  3,261 to 1,431 in release 1.3 by the scan order and the ECO margin. Flat timing reports
   each tile copy's own paths, the level checks judge the clock pins against the SDCs'
   design-wide slew limit (a spoiled SDC fails it), and `make level-gap-branches` has
   traced a path out of a tile and one inside it (runs/release_1_3_a.rst).
@@ -152,19 +148,20 @@ Closed:
 
 Open and known limits:
 
-- Release 1.3 is not made. Neither the tile hold change nor the SETTLE exit has passed
-  a release run: `release_1_3_a` failed the layout checks, and `release_1_3_b`
-  stopped in the top's ECO (runs/release_1_3_b.rst). The figures of the targets table are release 1.2's, whose design hangs in SETTLE when
-  the rail is lost there.
 - Control mutant 106 (isolation logic of the power-state machine) survives the bench,
   since it drops isolation only outside ON with the tile reset holding every lane at 0,
   and the bench's supply never falls. The state-table proof catches it.
-
-- Flat hold at FF is +10.6 ps in both modes, on the read address of the SRAM of delay
-  line 6, 0.6 ps above the 10 ps margin. The top's ECO repairs hold to 16 ps, and routing
-  every net again took 5.7 ps of it back in `release_1_2` (1.7 ps in `release_1_1`).
+- Flat hold at FF is +10.8 ps in both modes, on a scan step inside each tile copy
+  (`u_probe_reg.probe_q[256]`, SI), 0.8 ps above the 10 ps margin; it is the tile's own
+  sign-off figure, which its ECO repairs to 14 ps and routing again brings to 10.8 ps.
+- The top's `trace_clk` spread over its registers is 57.8 ps at SS, against 38.4 ps in
+  release 1.2, and its SLVT share 6.98% against 3.78%; both are within their limits and
+  neither was traced to a cause (runs/release_1_3_b.rst).
+- `iso_capture` loads the selects once and does not read `CFG_READBACK` while isolation
+  rises, and the bench's supply never removes VDD_PRB, so the read-back half of the
+  isolation crossing's reason is argued in the waiver, not tested at the ports.
 - The tile views state a 320 ps limit on the clock pin as on every input, but their clock
-  arcs are written at an ideal edge. The tree's slew at the tile pins (62.3 ps at SS) is
+  arcs are written at an ideal edge. The tree's slew at the tile pins (64.1 ps at SS) is
   judged by sign-off's clock checks, and flat timing sees what it costs.
 - The source UPF is written for the RTL and lists only the tiles in `PD_PRB`. The
   hand-off UPF lists the strip buffers too. No tool of the flow reads UPF 2.1, so the
@@ -208,8 +205,9 @@ shift simulations of both levels, the slew of the top's `scan_en` tree with rout
 parasitics, the clamp and reset simulations on the final netlist and the IR report of
 both levels, and fails on any miss. The hand-off comes first, so that its manifest names
 the commit before `SIGNOFF_RECORD=--record` writes the sign-off figures into
-runs/signoff.csv. A run took 4 hours 5 minutes for `release_1_2` and needs about seven
-hours on the slower machine of `release_1_3_b`; it runs outside CI.
+runs/signoff.csv. A run took 4 hours 5 minutes for `release_1_2`; on the slower machine
+of `release_1_3_b` the flows alone took about six hours and the steps after them
+3 hours 14 minutes from the hand-off on. It runs outside CI.
 
 Outside `make signoff`: `make tile-hold-cells` and `make top-hold-cells` class each
 level's hold delay cells by the input they serve (runs/hold_cells.rst), and
