@@ -14,7 +14,7 @@ no database:
 1. 27 December, 13:27: started at ``dd7a6cb``, and moved to ``4d14368`` at 14:40 during the
    tile's routing (the commits between change the testbench, the documents and the
    formal proofs, no input of either flow). It built both levels to their final GDS by
-   19:16 and was ended by the session's stop at the start of the hand-off.
+   19:16, and its processes were stopped at the start of the hand-off.
 2. 20:07: started again at ``4d14368``. The databases step ran no stage. The hand-off
    passed, and the tile's sign-off gave SIGNOFF PASS. The top's sign-off ran 24 checks
    to a pass, but its exceptions audit, one OpenSTA session for each mode, had not
