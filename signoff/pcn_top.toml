@@ -96,10 +96,16 @@ to = ["u_regs.readback_q", "u_regs.bist_mask_q", "u_regs.stat_bist_fail"]
 reason = "readback word and fail mask are static from before the acknowledge or done toggle until the next command, and the fabric side loads them after the synchronized toggle"
 
 [[crossing]]
-scheme = "static"
+scheme = "other"
 from = ["u_pwr_ctrl.iso_q"]
-to = ["u_cfg_engine.readback", "u_delay_line_*.wdata_q"]
-reason = "the isolation enable also changes while the tiles run, on an ack error and asynchronously at fabric_rst_n, so the delay-line write registers and the read-back capture can take a clamp output as it changes; such a word is cleared before it reaches the read-data register or trace_lane, by the synchronized isolation enable and after fabric_rst_n also by capture_en, so trace_valid is low in every word from the fourth trace_clk edge after isolation rises (3 + d edges after the first edge at which a write register can take a clamped sample; one edge of margin at delay 0). The bench test iso_capture checks this at the ports at many phases of the trace_clk cycle, with delay 0"
+to = ["u_delay_line_*.wdata_q"]
+reason = "the isolation enable also changes while the tiles run, on an ack error and asynchronously at fabric_rst_n, so the delay-line write registers can take a clamp output as it changes; such a word is cleared before it reaches the read-data register or trace_lane, by the synchronized isolation enable and after fabric_rst_n also by capture_en, so trace_valid is low in every word from the fourth trace_clk edge after isolation rises (3 + d edges after the first edge at which a write register can take a clamped sample; one edge of margin at delay 0). The bench test iso_capture checks this at the ports at many phases of the trace_clk cycle, with delay 0"
+
+[[crossing]]
+scheme = "other"
+from = ["u_pwr_ctrl.iso_q"]
+to = ["u_cfg_engine.readback"]
+reason = "the isolation enable also changes while the tiles run, on an ack error and asynchronously at fabric_rst_n, so the configuration engine's read-back register can take the read-back tile's clamped cfg_out as it changes, and that word is not cleared: an ack error does not stop a word that is shifting, the held CFG_DATA write ends with OKAY and the word is copied into CFG_READBACK, with 0 in every bit taken after the clamp closed. No user relies on that word, since the chains are lost with the rail and the recovery after an ack error reloads every chain. The bit taken as the clamp changed stays in the 32-bit read-back register, moving along it while the shift goes on, and the fabric copies the word only after the engine's acknowledge, toggled on or after that bit's edge, has passed its three-stage synchronizer, so the bit has settled to 0 or 1 long before it is copied. After fabric_rst_n the engine's state and the fabric's read-back word are reset, and the next word into the read-back tile shifts all 32 bits of the read-back register before any copy, so a bit taken at fabric_rst_n never reaches CFG_READBACK. This entry is argued here and not tested at the ports"
 
 # PORT BUDGETS
 # The locked limits give the functional budgets of the probe, lane and AHB ports.
