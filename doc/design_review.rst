@@ -291,10 +291,17 @@ interface. Every other fix is in the Amberjack-PCN plan or interface. Bench runs
        read-back capture was listed as static, on the reason that the enable changes
        only while the tiles are held in reset. An ack error and ``fabric_rst_n`` set it
        while the tiles run, so the reason was false and no check guarded the crossing.
-     - The listed reason is now the one that holds: a word sampled while a clamp
-       changes is cleared by the synchronized isolation enable, and after
-       ``fabric_rst_n`` also by ``capture_en``, before it reaches the read-data register
-       or ``trace_lane``. The plan's crossing table and the flow SDC say the same.
-     - ``iso_capture``: ``trace_valid`` low in every word from the fourth ``trace_clk``
-       edge after isolation rises, at 16 phases, with delay 0; in ``release_1_3_b`` it
-       passes on the RTL and on both netlists of the top
+     - The crossing is listed as two entries of scheme ``other``, each with a reason
+       that holds of every endpoint it names. At the delay-line write registers a word
+       sampled while a clamp changes is cleared by the synchronized isolation enable,
+       and after ``fabric_rst_n`` also by ``capture_en``, before it reaches the
+       read-data register or ``trace_lane``. The read-back register's word is not
+       cleared: after an ack error a word that is shifting completes and reaches
+       ``CFG_READBACK``. Its entry says why no user relies on that word and why the bit
+       taken at the clamp's change settles before the copy. The plan's crossing table
+       gives both.
+     - Delay-line write registers: ``iso_capture``, ``trace_valid`` low in every word
+       from the fourth ``trace_clk`` edge after isolation rises, at 16 phases, with
+       delay 0; in ``release_1_3_b`` it passes on the RTL and on both netlists of the
+       top. Read-back register: argued in its entry, not tested at the ports. The top's
+       sign-off with both entries: run ``top_signoff_crossing``

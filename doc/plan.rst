@@ -222,6 +222,18 @@ has no crossing. The crossings of the design are listed below.
      - A word clamped at the write registers, possibly metastable, needs more
        ``trace_clk`` edges to reach the output registers than the synchronizer needs to
        clear them.
+   * - Isolation enable to the read-back register
+     - fabric
+     - trace
+     - none: the configuration engine samples the clamped ``cfg_out`` of the read-back
+       tile
+     - The word is not cleared. An ack error lets a word that is shifting complete, and
+       ``CFG_READBACK`` then holds 0 in every bit taken after the clamp closed. No user
+       relies on that word, since the chains are lost with the rail and are reloaded
+       after the error. The bit taken as the clamp changed settles in the read-back
+       register long before the acknowledge has passed its three stages and the word is
+       copied, and after ``fabric_rst_n`` the next word replaces all 32 bits before any
+       copy. Argued, not tested at the ports.
    * - BIST done, fail and fail mask
      - trace
      - fabric

@@ -46,8 +46,10 @@ What the release changes against release 1.2
   DR-28). In release 1.2 a rail lost during the settle count holds the block in SETTLE
   until ``fabric_rst_n``.
 - The crossing from the isolation enable to the delay-line write registers and the
-  read-back capture keeps its ``static`` entry, now with the reason that holds (DR-29).
-  The flow SDC's comment and the plan's crossing table say the same.
+  read-back capture keeps its ``static`` entry, with the reason that the enable also
+  changes while the tiles run (DR-29). The flow SDC's comment and the plan's crossing
+  table say the same. The reason's read-back half, that the word is cleared, does not
+  hold; commit ``f117521`` restates it after the release (run ``top_signoff_crossing``).
 - The tile's hold delay cells (DR-27): scan chains ordered by clock branch and the tile
   ECO's margin of 14 ps, with both ECO stages writing their database before the
   extraction that reports the reroute loss (``0b10e88``).

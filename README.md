@@ -31,8 +31,9 @@ empty build folder.
 Release 1.3 is the current release. Against release 1.2 it makes three changes.
 `PWR.on` = 0 now ends SETTLE once the rail is lost (commit `dd7a6cb`, design review DR-28); in release 1.2 a
 rail lost during the settle count holds the block in SETTLE until `fabric_rst_n`. The
-isolation crossing is waived on the reason that holds, which a bench test now checks
-(DR-29). And the tile carries 1,431 hold delay cells in place of 3,261, since its scan
+isolation crossing's waiver states that the enable also changes while the tiles run,
+and a bench test checks that a word clamped at the delay-line write registers never
+reaches the lanes (DR-29). And the tile carries 1,431 hold delay cells in place of 3,261, since its scan
 chains are ordered by clock branch and its ECO repairs hold to a margin derived from the
 measured reroute loss, 14 ps (DR-27, runs/hold_cells.rst); the first release run of
 that change failed the layout checks for the cause in its row, which commit `0b10e88`
@@ -159,7 +160,9 @@ Open and known limits:
   neither was traced to a cause (runs/release_1_3_b.rst).
 - `iso_capture` loads the selects once and does not read `CFG_READBACK` while isolation
   rises, and the bench's supply never removes VDD_PRB, so the read-back half of the
-  isolation crossing's reason is argued in the waiver, not tested at the ports.
+  isolation crossing's waiver (its entry for the read-back register, whose word an ack
+  error can leave partly clamped in `CFG_READBACK`) is argued in its reason, not tested
+  at the ports.
 - The tile views state a 320 ps limit on the clock pin as on every input, but their clock
   arcs are written at an ideal edge. The tree's slew at the tile pins (64.1 ps at SS) is
   judged by sign-off's clock checks, and flat timing sees what it costs.
