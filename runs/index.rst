@@ -323,3 +323,13 @@ and DRC are counted only after routing.
      - 0
      - 25,703 cells, 54.9%, 6.98% SLVT; tile 27,661 cells, 54.03%, 1,431 delay cells
      - release_1_3_b.rst, release_1_3.png, release_1_3_tile.png
+   * - ``top_signoff_crossing``
+     - top, sign-off configuration of ``f117521`` on the databases of ``release_1_3_b``
+     - sign-off only, SIGNOFF PASS (29 checks, ``record`` judged)
+     - +102.3
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - same as ``release_1_3_b``
+     - top_signoff_crossing.rst

@@ -40,15 +40,24 @@ that change failed the layout checks for the cause in its row, which commit `0b1
 fixes. The release run `release_1_3_b` was started three times in one clone, the last
 time after the top's sign-off had been given more time (runs/release_1_3_b.rst).
 
-Each release stays buildable from its commit. The commits after `12efbbf` change only
-documents and run records. No ECO or metal-change script of a release is kept outside
-the flow, since each release was laid out again from its commit.
+Each release stays buildable from its commit. The commits after `12efbbf` change no flow
+input, so the release's databases are what the current commit builds. Commit `51d1d71`
+writes the release run's figures into runs/signoff.csv, and `f117521` changes the top's
+sign-off configuration. It lists the isolation crossing as two entries of scheme
+`other`, and the one for the read-back register now says that its word is not cleared
+and why that is harmless (DR-29). The top's sign-off with that configuration on the
+release's databases, run `top_signoff_crossing` (runs/top_signoff_crossing.rst), gives
+SIGNOFF PASS with every figure as recorded. The other commits change only documents and
+run records. No ECO or metal-change script of a release is kept outside the flow, since
+each release was laid out again from its commit.
 
 ## Targets and results
 
-Every figure is from the release run `release_1_3_b` on commit `12efbbf`. The mutant and
-state-table proofs also run in CI. runs/index.rst lists the runs and their records.
-Figures that rest on the SRAM model, which has a typical view only, are estimates.
+Every figure is from the release run `release_1_3_b` on commit `12efbbf`, and the top's
+sign-off verdict from run `top_signoff_crossing` on commit `f117521` as well, on the
+same databases. The mutant and state-table proofs also run in CI. runs/index.rst lists
+the runs and their records. Figures that rest on the SRAM model, which has a typical
+view only, are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
@@ -59,7 +68,7 @@ Figures that rest on the SRAM model, which has a typical view only, are estimate
 | RTL line and branch coverage | 90% each | 99.3% and 98.3% | `release_1_3_b`, sign-off `coverage` | `12efbbf` |
 | Bench on the gate netlists | every run passes | top: all 12 runs on the synthesis and the final netlist, each from 4 starts; tile: `workload`, `delays` and `update_align` on both, from 4 starts | `release_1_3_b`, sign-off `gatesim` | `12efbbf` |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `release_1_3_b`, `signoff run` | `12efbbf` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `release_1_3_b`, `signoff run` | `12efbbf` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with the restated crossing 29 checks, `record` judged and within 2% | `release_1_3_b`, `signoff run`; `top_signoff_crossing`, `make top-signoff` | `12efbbf`; `f117521` |
 | Tile setup at SS and hold at FF, routed | no negative slack | +44.3 ps and +10.8 ps | `release_1_3_b`, sign-off `slack` | `12efbbf` |
 | Top setup at SS and hold at FF, routed | no negative slack | +102.3 ps and +13.1 ps | `release_1_3_b`, sign-off `slack` | `12efbbf` |
 | Flat timing across both levels, 3 corners, 2 modes | 10 ps of setup at SS and of hold at FF | setup +94.6 ps at SS, hold +10.8 ps at FF (a scan step inside each tile copy, the tile's own figure) | `release_1_3_b`, `make flat-timing` | `12efbbf` |
