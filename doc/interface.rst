@@ -83,6 +83,10 @@ Reset of one domain alone
 - Every register returns to its reset value, the power state machine goes to OFF
   with isolation asserted and ``prb_pwr_req`` low at once (both flops are reset
   asynchronously), and the capture is disarmed.
+- ``stat_irq``, ``stat_bist_done`` and ``stat_bist_fail`` are low from the first
+  ``fabric_clk`` edge of the reset and stay low until the reset has ended: their flops
+  take their reset value, 0, at that edge, as ``IRQ_STATUS``, ``STATUS.bist_done`` and
+  ``STATUS.bist_fail`` do.
 - The trace end of every handshake, the configuration engine and BIST are reset through
   a trace-domain copy of the fabric reset. The lanes go to 0 and ``trace_valid``
   falls within three ``trace_clk`` edges, through the isolation path.
