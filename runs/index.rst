@@ -333,3 +333,13 @@ and DRC are counted only after routing.
      - 0
      - same as ``release_1_3_b``
      - top_signoff_crossing.rst
+   * - ``bench_status_reset``
+     - top RTL, bench of ``4c0bab8`` and two spoiled copies of the register block
+     - bench, coverage and mutants on the RTL; no layout
+     - not built
+     - not built
+     - not built
+     - not built
+     - not built
+     - 30 of 30 and 18 of 20 control mutants caught; both spoiled copies fail
+     - bench_status_reset.rst

@@ -47,9 +47,11 @@ sign-off configuration. It lists the isolation crossing as two entries of scheme
 `other`, and the one for the read-back register now says that its word is not cleared
 and why that is harmless (DR-29). The top's sign-off with that configuration on the
 release's databases, run `top_signoff_crossing` (runs/top_signoff_crossing.rst), gives
-SIGNOFF PASS with every figure as recorded. The other commits change only documents and
-run records. No ECO or metal-change script of a release is kept outside the flow, since
-each release was laid out again from its commit.
+SIGNOFF PASS with every figure as recorded. Commit `4c0bab8` adds to the bench a check
+that the status outputs are low in the fabric reset (runs/bench_status_reset.rst); the
+bench is no flow input, and release 1.3's gate-level runs used the bench without it. The
+other commits change only documents and run records. No ECO or metal-change script of a
+release is kept outside the flow, since each release was laid out again from its commit.
 
 ## Targets and results
 
@@ -120,6 +122,10 @@ Closed:
   hold two tests, so that the bench keeps sign-off's twelve runs: `power,iso_capture`
   checks that `trace_valid` is low from the fourth `trace_clk` edge after isolation
   rises, at 16 phases, and `power_faults,settle_rail_loss` checks the SETTLE exit.
+  A monitor in every run checks that `stat_irq`, `stat_bist_done` and `stat_bist_fail`
+  are low in the fabric reset, and `reset_fabric` has `stat_irq` high when its first
+  fabric reset comes (runs/bench_status_reset.rst). That monitor came after release 1.3
+  and has run on the RTL only, not on the netlists.
 - Proofs on single modules (scripts/formal, in CI): control mutant 91 is equivalent to
   `pcn_regs` (`make mutant-proofs`), and the power-state machine keeps the interface's
   state table, its transitions and the early exits on `PWR.on` = 0 (`make pwr-proofs`).
