@@ -1,9 +1,9 @@
 Status outputs in the fabric reset
 ==================================
 
-Run ``bench_status_reset``: the bench of commit ``4c0bab8`` on the RTL, and on two
-spoiled copies of rtl/pcn_regs.sv made outside the repository. No netlist or layout was
-built.
+Run ``bench_status_reset``: the bench of commit ``4c0bab8`` on the RTL, on two spoiled
+copies of rtl/pcn_regs.sv made outside the repository, and on the top's synthesis
+netlist. No layout was built.
 
 Check
 -----
@@ -61,10 +61,22 @@ The mutant draw caught 30 of 30 and 18 of 20 control mutants, with the same surv
      - ``reset_fabric`` fails at 19,018.359 ns, in its first fabric reset; the other 11
        runs pass, since none has ``stat_irq`` high when a fabric reset comes
 
+Synthesis netlist
+-----------------
+
+In a clone of commit ``216e769`` after its CI run, which had built the top's synthesis
+netlist (1_2_yosys.v), ``signoff run signoff/pcn_top.toml -j 8 --only gatesim`` ran the
+bench with the monitor on that netlist. All 12 runs passed from seed1, seed2, seed3 and
+all ones; the check itself ended in ERROR, 12 of 13 items, since the final netlist
+(``eco/6_final.odb``) was not built:
+
+.. code-block:: text
+
+   ERROR gatesim      12 of 13 items passed, 81 s
+           error final/build: files.odb: there is no file build/pcn_top/results/asap7/pcn_top/eco/6_final.odb
+
 Not run
 -------
 
-The monitor has run on the RTL only. The gate-level runs of sign-off (``gatesim``) need
-the final netlist, which this run did not build; that the monitor holds on a netlist
-from random starts is argued from the reset synchronizer's asynchronous assertion and
-the synchronous reset of the three flops, not simulated.
+The monitor has not run on the final netlist, which needs the whole flow; the runs on
+it are part of the next release run.

@@ -334,8 +334,8 @@ and DRC are counted only after routing.
      - same as ``release_1_3_b``
      - top_signoff_crossing.rst
    * - ``bench_status_reset``
-     - top RTL, bench of ``4c0bab8`` and two spoiled copies of the register block
-     - bench, coverage and mutants on the RTL; no layout
+     - top RTL and synthesis netlist, bench of ``4c0bab8`` and two spoiled copies of the register block
+     - bench, coverage and mutants on the RTL, gate-level runs on the synthesis netlist; no layout
      - not built
      - not built
      - not built

@@ -125,7 +125,8 @@ Closed:
   A monitor in every run checks that `stat_irq`, `stat_bist_done` and `stat_bist_fail`
   are low in the fabric reset, and `reset_fabric` has `stat_irq` high when its first
   fabric reset comes (runs/bench_status_reset.rst). That monitor came after release 1.3
-  and has run on the RTL only, not on the netlists.
+  and has run on the RTL and on the top's synthesis netlist from all four starts, not on
+  the final netlist.
 - Proofs on single modules (scripts/formal, in CI): control mutant 91 is equivalent to
   `pcn_regs` (`make mutant-proofs`), and the power-state machine keeps the interface's
   state table, its transitions and the early exits on `PWR.on` = 0 (`make pwr-proofs`).
